@@ -133,7 +133,8 @@ Resets of one domain alone
        already captured completes with its held address and data, which have
        no reset. Engine registers keep their values.
    * - ``mdm_rst_n`` alone
-     - ``tone_ready`` is low. The FIFO read side empties on the engine clock,
+     - ``tone_ready`` is low. The FIFO read side empties on the engine clock
+       (tones still in it are dropped),
        an open procedure is closed as aborted (an ABORT word is queued), and
        the engine otherwise keeps running.
 
@@ -212,8 +213,10 @@ The tone word
 Procedures and slots
 --------------------
 
-Procedure numbers count from 0 after an engine reset, modulo 256. Procedure
-``p`` uses tone slot ``p mod 6`` and reflector slot ``p mod 3``. Each tone
+Procedure numbers count from 0 after an engine reset, modulo 256, and an
+aborted procedure takes a number too. Tone slots are used in turn as a ring
+of six and reflector slots as a ring of three, both advancing once for every
+opened procedure. Each tone
 bank holds six slots of 80 words (word ``slot*80 + channel``), each reflector
 bank three (word ``slot*80 + channel``). The intake keeps a received bit for
 every path, tone slot and channel (4 x 6 x 80 flops, bits 79 of each slot
@@ -231,7 +234,8 @@ the flags of every tone it pops, whatever happens to the tone itself:
    ``tone_ready`` applies back-pressure. No data of a queued procedure is
    ever overwritten.
 2. A tone that arrives with no procedure open and without ``first`` is
-   discarded. It is counted in ``STATUS.orphans`` and causes no reject.
+   discarded. It is counted in ``STATUS.orphans``, causes no reject, counts
+   as no step, and its ``last`` flag is ignored.
 3. The tone itself is then handled as below, and counts as step ``s`` of its
    path, where ``s`` is the number of earlier tones of that path in this
    procedure, modulo 128. Rejected and discarded tones count too, so the
@@ -478,8 +482,9 @@ identity (16384 on the diagonal). Each of 16 rounds does::
         N[i][c] = ((zi*r) >>> 16, (zq*r) >>> 16)
     Q = N
 
-``norm(v)`` scales a vector of 8 complex integers so that its largest
-component magnitude ``M`` lies in 8192 to 16383: with ``b = bitlength(M) -
+``norm(v)`` scales a vector of 8 complex integers so that ``M``, the
+largest absolute value among its 16 real and imaginary parts, lies in 8192
+to 16383: with ``b = bitlength(M) -
 14``, each component is shifted right by ``b`` (arithmetic) if ``b > 0``, or
 left by ``-b`` otherwise. A zero vector stays zero. ``isqrt`` is the integer
 square root (floor), and ``//`` is floor division.
