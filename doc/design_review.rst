@@ -145,3 +145,110 @@ Second review of the plan
        read by one cycle. The checker keeps its fixed latency.
      - wrapper assertion in every run; ``workload`` (intake overlaps
        processing)
+
+Review of the specification
+---------------------------
+
+The specification was reviewed in the same way before the RTL was complete,
+with the integer formulas, the reset scheme and the cycle count as the main
+targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1. The column chain of a subspace round is serial (norm, dot
+       products, norm, square root, reciprocal, scale). With bit-serial
+       square root and divider it is 284 cycles a path-round, and a
+       procedure takes about 16,700 cycles at 6 lanes against 13,533.
+     - high
+     - The chain's latency is now in the reference model's cycle count. The
+       square root and reciprocal must take a few cycles each (table seed
+       and exact correction). The model gives 1.04 of the requirement at 6
+       lanes, and misses at 7 and 8.
+     - ``workload`` (``procedure_cycles``); cycle model
+   * - T2. A last tone popped in cycle 0 and a first tone popped in cycle 8
+       both act in cycle 8, so the first tone can abort the procedure that
+       the last tone is closing.
+     - high
+     - Flags act at the pop, in pop order, and a last tone closes its
+       procedure at its pop. An ABORT is formed after the tone in flight, so
+       its REJECT comes first.
+     - ``aborts``, ``slots``
+   * - T3. ``mdm_rst_n`` clears the FIFO write pointer at once, two Gray bits
+       change together, and the read side can pop a stale word before it
+       sees the modem down.
+     - medium
+     - Pointers cross through three stages and partner-down through two,
+       and partner-down blocks the pop. The read side also stops popping two
+       cycles after ``eng_rst_n`` falls.
+     - ``reset_modem``, ``reset_engine``
+   * - T4. With ``res_ready`` low, a tone's ABORT and REJECT and the next
+       tone's REJECT can overflow the four-entry queue.
+     - medium
+     - The intake pops only after the previous tone has ended and with three
+       free entries (ABORT and REJECT of one tone, and an ABORT for the
+       interface going down).
+     - ``backpressure``
+   * - T5. The slope test's fixed shifts leave ``s1`` and ``s2`` near
+       ``|y|^2 / 2^22``, so for tone products below about 3,000 many tests
+       are skipped and a 90 degree step is caught about half the time.
+     - medium
+     - Not adopted in this revision. The modem's products are specified for
+       2^11 to 2^13, and the test is reliable from about 3,000. A shift
+       chosen from the data is the candidate change before RTL freeze.
+     - listed as a known weakness
+   * - T6. An access in the first ``hclk`` edge after ``hresetn`` rises gets
+       a zero-wait OKAY from logic still in reset.
+     - medium
+     - AHB-Lite requires IDLE transfers during reset. The specification now
+       states the two edges after release as an integration rule.
+     - ``reset_fabric``
+   * - T7. A hop write in flight when ``eng_rst_n`` falls can complete in the
+       engine and still end with ERROR.
+     - medium
+     - The outcome is OKAY or ERROR, a hop write may have taken effect, and
+       the host reloads the hop memory after an engine reset.
+     - ``reset_engine``
+   * - T8. In shift, the partner-down synchronizers shift chain data, and
+       the interface resets would clear flops in the middle of a shift.
+     - medium
+     - Partner-down terms are held inactive while ``scan_mode`` is 1.
+     - scan shift simulation
+   * - T9. The change order needs the history magnitude, which the base
+       checker did not form, and a reason bit, which the REJECT word did not
+       have.
+     - medium
+     - The amplitude test also compares with the received history, so the
+       compare stage holds ``m(h)``. Bit 29 of the REJECT word is reserved.
+     - ``attacks``
+   * - T10. At the wrap of the 8-bit procedure number, ``p mod 6`` and
+       ``p mod 3`` jump, and procedure 0 reuses its previous procedure's
+       reflector slot.
+     - low
+     - Slots are rings of six and three that advance per opened procedure.
+     - model readings; ``slots``
+   * - T11. ``norm`` can give -16384, ``n2`` can reach 2^32 and ``S`` can
+       exceed 2^31.
+     - low
+     - Ranges stated: 8192 to 16384, ``n2`` 33 bits, ``S`` 35 bits.
+     - unit comparisons against the model
+   * - T12. A slot was said to hold 480 received bits.
+     - low
+     - 320 (four paths of 80).
+     - none needed
+   * - T13. The hop write byte lane, a misaligned profile read and the
+       outputs before the engine reset has asserted were not specified.
+     - low
+     - Write lane ``hwdata[8*haddr[1:0] +: 8]``, misaligned reads get ERROR,
+       outputs are known once the engine reset has asserted.
+     - ``host``; four-state reset simulation
+   * - T14. One phase table shared by the checker and processing would make
+       the checker wait.
+     - low
+     - The checker has its own copy.
+     - ``workload`` (rejects during processing)

@@ -218,7 +218,7 @@ Memory windows
      - access
    * - 0x400 to 0x7FF
      - hop memory, byte ``sequence*128 + step`` at address ``0x400 + sequence*128 + step``; bits 6:0 are the channel
-     - byte reads and writes (``hsize`` 0); the byte is on ``hrdata[8*haddr[1:0] +: 8]``, other lanes 0
+     - byte reads and writes (``hsize`` 0); the byte is on ``hwdata[8*haddr[1:0] +: 8]`` and ``hrdata[8*haddr[1:0] +: 8]``, other read lanes 0
    * - 0x800 to 0xFFF
      - profile memory, word ``w`` at ``0x800 + 4*w`` (specification, profile memory)
      - word reads (``hsize`` 2)
@@ -246,14 +246,16 @@ engine and back.
      - OKAY
    * - hop memory, other sizes
      - ERROR
-   * - profile memory read, ``hsize`` 2
+   * - profile memory read, ``hsize`` 2, aligned
      - OKAY
-   * - profile memory write, or another size
+   * - profile memory write, another size, or a misaligned read
      - ERROR
    * - any access while the engine or the bridge is in reset
      - ERROR, with no effect
-   * - an access waiting for the engine when the engine reset asserts
-     - ERROR; the engine reset clears whatever it did
+   * - an access waiting for the engine when ``eng_rst_n`` falls
+     - OKAY if the engine finished it first, else ERROR. A hop write may have
+       taken effect either way, so the host reloads the hop memory after an
+       engine reset. Register effects are cleared by the reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -313,7 +315,8 @@ in 59:52. Bits not listed are 0.
        18:12 ``valid_snapshots``
    * - 0x3
      - REJECT
-     - 51:50 path, 49:43 channel, 42:36 step, 35:30 reason bits
+     - 51:50 path, 49:43 channel, 42:36 step, 35:30 reason bits, 29
+       reserved for the change order's rule
    * - 0x4
      - ABORT
      - 51:43 accepted tones, 42 cause (0 a new first tone, 1 the tone

@@ -74,7 +74,8 @@ and 10% on the SRAMs, whose Liberty is typical only.
 There are two modes. ``func`` is the mission mode. ``shift`` is scan shift at
 25 MHz (40 ns) on all three clock ports with ``scan_en`` and ``scan_mode`` at
 1. In ``shift`` every reset synchronizer passes its reset port straight
-through and every clock gate is enabled.
+through, the partner-down terms of the interface resets are held inactive,
+and every clock gate is enabled, so shifting never clears a flop.
 
 Domain resets
 ~~~~~~~~~~~~~
@@ -103,6 +104,13 @@ while the partner is down, as seen through a two-stage ``pbr_sync`` in the
 side's own clock. So a partner's reset reaches a running domain only through
 a synchronizer and takes effect on that domain's clock edge.
 
+The FIFO pointers cross through three stages, one more than partner-down,
+so a pointer that a reset has cleared is never seen before the partner is
+seen down, and the read side stops popping as soon as partner-down is seen.
+The read side also stops popping in the first cycle that the engine sees its
+own reset port low, two cycles after the port falls, which is before the
+modem side can clear its write pointer.
+
 The partner-down signal that each domain exports is the AND of its reset
 port and a flop ``up`` that is cleared by the domain reset and set one cycle
 after the domain reset releases. It falls as soon as the reset port falls and
@@ -124,8 +132,9 @@ Resets of one domain alone
        with ERROR. Then the engine resets: registers return to their reset
        values, every slot is free and all received bits are clear, the reject
        queue and result buffer are empty, and ``res_valid`` and ``rej_valid``
-       are low. The hop, tone, reflector and profile memories keep their
-       contents but are treated as unwritten.
+       are low. The hop and profile memories keep their contents. Tone and
+       reflector words count as unwritten, since every received bit is
+       clear.
    * - ``hresetn`` alone
      - The AHB side returns to idle with ``hreadyout`` high and ``hresp``
        OKAY, and ``irq`` is low. The engine side of the bridge drops a
@@ -166,7 +175,10 @@ cycles, and a domain reset needs its own two (engine: 18) cycles.
 
 After a reset ends, a port is usable at once in the sense that it holds its
 handshake low until the logic behind it is out of reset: ``tone_ready`` stays
-low and AHB accesses get ERROR until both sides are up.
+low and AHB accesses get ERROR until both sides are up. As AHB-Lite expects,
+the fabric keeps ``htrans`` IDLE while ``hresetn`` is low and for two
+``hclk`` edges after it rises. From power-up, the engine outputs are known
+once the engine reset has asserted, 18 cycles after ``eng_rst_n`` falls.
 
 
 The tone word
@@ -221,11 +233,12 @@ bank holds six slots of 80 words (word ``slot*80 + channel``), each reflector
 bank three (word ``slot*80 + channel``). The intake keeps a received bit for
 every path, tone slot and channel (4 x 6 x 80 flops, bits 79 of each slot
 unused). A received bit is set only for a tone that the checker accepted, and
-is written in the same cycle as the tone's word. All 480 bits of a slot are
-cleared when the slot opens, and all bits on engine reset.
+is written in the same cycle as the tone's word. The 320 bits of a slot (four
+paths of 80) are cleared when the slot opens, and all bits on engine reset.
 
 Each tone slot is free, filling, queued or in processing. The intake handles
-the flags of every tone it pops, whatever happens to the tone itself:
+the flags of every tone at its pop, in pop order, whatever happens to the
+tone itself:
 
 1. A tone with ``first`` set closes an open procedure as aborted (an ABORT
    word is queued and its slot becomes free again) and opens procedure
@@ -240,9 +253,13 @@ the flags of every tone it pops, whatever happens to the tone itself:
    path, where ``s`` is the number of earlier tones of that path in this
    procedure, modulo 128. Rejected and discarded tones count too, so the
    modem sends a tone with quality 0 for a measurement that failed.
-4. A tone with ``last`` set closes the procedure after its own handling, and
-   the slot is queued for processing. A tone with both flags is a procedure
-   of one tone.
+4. A tone with ``last`` set closes the procedure at its pop, so a first
+   tone popped after it finds no open procedure. The slot is queued for
+   processing once the last tone's handling has ended. A tone with both
+   flags is a procedure of one tone.
+
+An ABORT word is formed after the tone in flight has ended, so a REJECT of
+that tone comes first and the ABORT's count of accepted tones includes it.
 
 The previous procedure of ``p`` is ``p-1``, whether it completed or was
 aborted. Its tone slot keeps its data and received bits until the slot is
@@ -254,9 +271,11 @@ history test runs on it.
 Intake
 ------
 
-The intake pops at most one tone every 8 cycles. It pops only when the
-engine is enabled (``CTRL.enable``), the reject queue has room for two more
-words, and, for a first tone, the target slot is free. Cycle 0 is the pop.
+The intake pops only when the engine is enabled (``CTRL.enable``), the
+previous tone's handling has ended, the reject queue has at least three free
+entries, and, for a first tone, the target slot is free. Three entries hold
+the ABORT and the REJECT that one tone can cause and one ABORT for the tone
+interface going down. Tones are therefore at least 9 cycles apart. Cycle 0 is the pop.
 The tone is registered in cycle 0 and handled as follows.
 
 1. ``quality`` below ``QUALITY.min`` (reset value 1): the tone only counts
@@ -340,8 +359,8 @@ reason field of the reject word has one bit for every failed test.
      - the channel's received bit is already set in the current slot
    * - 3 ``amplitude``
      - ``CTRL.amp_check``
-     - for a received neighbor ``n``: ``4*m(y) > A*m(n)`` or
-       ``4*m(n) > A*m(y)``, with ``A = AMP.ratio``
+     - for each received neighbor and the received history ``n``:
+       ``4*m(y) > A*m(n)`` or ``4*m(n) > A*m(y)``, with ``A = AMP.ratio``
    * - 4 ``slope``
      - ``CTRL.slope_check``
      - both neighbors received, and the slope test below fails
@@ -391,8 +410,10 @@ Checker timing
    * - 8
      - ``rej_valid`` registered at the port, bank writes and received bit
 
-That leaves three cycles of margin for wire stages. Because tones are at
-least 8 cycles apart, a tone's word is written before the next tone reads its
+That leaves three cycles of margin for wire stages. The compare stage holds
+the history magnitude ``m(h)`` and its received bit, which the change order's
+rule uses. The checker has its own copy of the phase table, so its lookups
+never wait for processing. Because tones are at least 9 cycles apart, a tone's word is written before the next tone reads its
 neighbors, and no forwarding is needed.
 
 Reject queue
@@ -484,10 +505,13 @@ identity (16384 on the diagonal). Each of 16 rounds does::
 
 ``norm(v)`` scales a vector of 8 complex integers so that ``M``, the
 largest absolute value among its 16 real and imaginary parts, lies in 8192
-to 16383: with ``b = bitlength(M) -
+to 16384 (16384 only for a component of -16384): with ``b = bitlength(M) -
 14``, each component is shifted right by ``b`` (arithmetic) if ``b > 0``, or
 left by ``-b`` otherwise. A zero vector stays zero. ``isqrt`` is the integer
-square root (floor), and ``//`` is floor division.
+square root (floor), and ``//`` is floor division. ``n2`` needs 33 bits and
+``s`` 17. In the scan, ``S`` can exceed ``2^31`` where rounding leaves the
+columns of ``Q`` not quite orthogonal, so it is kept to 35 bits before the
+clamp.
 
 Scan and first path
 ~~~~~~~~~~~~~~~~~~~

@@ -138,7 +138,7 @@ def check_tone(y, refl, channel, expected, duplicate, lower=None, upper=None,
 
     if ctrl & CTRL_AMP_CHECK:
         my = magnitude(*y)
-        for neighbor in (lower, upper):
+        for neighbor in (lower, upper, history):
             if neighbor is None:
                 continue
             mn = magnitude(*neighbor)
