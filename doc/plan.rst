@@ -272,10 +272,11 @@ Intake
 ------
 
 The intake pops only when the engine is enabled (``CTRL.enable``), the
-previous tone's handling has ended, the reject queue has at least three free
-entries, and, for a first tone, the target slot is free. Three entries hold
-the ABORT and the REJECT that one tone can cause and one ABORT for the tone
-interface going down. Tones are therefore at least 9 cycles apart. Cycle 0 is the pop.
+previous tone's handling has ended, the reject queue has room for every word
+that this tone can cause (its REJECT, and an ABORT when a first tone finds a
+procedure open), and, for a first tone, the target slot is free. An ABORT for
+the tone interface going down waits for a free entry, and no tone is popped
+meanwhile. Tones are therefore at least 11 cycles apart. Cycle 0 is the pop.
 The tone is registered in cycle 0 and handled as follows.
 
 1. ``quality`` below ``QUALITY.min`` (reset value 1): the tone only counts
@@ -386,7 +387,9 @@ A tone that passes is written to both banks and its received bit set.
 Checker timing
 ~~~~~~~~~~~~~~
 
-``rej_valid`` rises at most 12 engine cycles after the pop. The plan is:
+``rej_valid`` rises at most 12 engine cycles after the pop. The slope test
+alone needs four multiplier stages after the rotated product, so the verdict
+comes in cycle 10 and ``rej_valid`` in cycle 11:
 
 .. list-table::
    :header-rows: 1
@@ -395,25 +398,25 @@ Checker timing
      - work
    * - 0
      - tone popped and registered
-   * - 1 to 2
+   * - 1 to 3
      - two-way product, hop lookup, ``s*rate`` and phase table
-   * - 1 to 4
+   * - 1 to 5
      - port 1 reads of ``k-1``, ``k+1`` (current slot) and ``k`` (previous
        slot) in the tone bank, ``k`` in the reflector bank, registered at
        the macro, with their received bits
-   * - 3 to 4
+   * - 4 to 6
      - frequency-offset rotation
-   * - 5 to 6
-     - magnitudes and slope products
-   * - 7
+   * - 7 to 9
+     - magnitudes, slope products and their second product, bounds
+   * - 10
      - compares and verdict
-   * - 8
+   * - 11
      - ``rej_valid`` registered at the port, bank writes and received bit
 
-That leaves three cycles of margin for wire stages. The compare stage holds
+That leaves one cycle of margin. The compare stage holds
 the history magnitude ``m(h)`` and its received bit, which the change order's
 rule uses. The checker has its own copy of the phase table, so its lookups
-never wait for processing. Because tones are at least 9 cycles apart, a tone's word is written before the next tone reads its
+never wait for processing. Because tones are at least 11 cycles apart, a tone's word is written before the next tone reads its
 neighbors, and no forwarding is needed.
 
 Reject queue
@@ -452,6 +455,9 @@ at every stage, on 16-bit values::
             A[g+k]   = sat16((u + t) >>> 1)      per component
             A[g+k+h] = sat16((u - t) >>> 1)
     X = A
+
+Because the inputs from 79 on are zero, no butterfly output exceeds 28,963
+in magnitude, so ``sat16`` never clamps here and the RTL leaves it out.
 
 The power profile and the coarse peak::
 
