@@ -2,7 +2,7 @@
 package pbr_pkg;
 
   // lane count, set after the first synthesis and placement
-  localparam int LANES = 6;
+  localparam int LANES = 2;
 
   localparam int VERSION = 1;
 

@@ -1,0 +1,46 @@
+# Foreshore-PBR layout settings, by stage of the flow
+
+# outline: the bounding box, and the modem notch in its north-east corner as shares of it
+set die_width 3200.0
+set die_height 2560.0
+set notch_width_share 0.45
+set notch_height_share 0.40
+set core_margin 5.0
+set target_utilization 56.0
+set utilization_tolerance 4.0
+
+# macros
+set macro_spacing 60.0
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set macro_halo 2.0
+set macro_orientations {
+    tone_bank_0 R0 tone_bank_1 R0 refl_bank_0 MX refl_bank_1 MX
+    tone_bank_2 MX tone_bank_3 R0 refl_bank_2 R0 refl_bank_3 R0
+    profile R0 fft_work_0 R0 fft_work_1 R0 hop R180
+}
+
+# pins
+set notch_pin_pitch 4.14
+set west_pin_layer met3
+set south_pin_layer met2
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_spacing 1.7
+set met4_strap_pitch 50.0
+set met3_strap_pitch 60.0
+set chip_met5_pitch 200.0
+
+# placement
+set place_density 0.62
+
+# routing
+set min_routing_layer met1
+set max_routing_layer met4
+
+# scan
+set scan_chains {eng_clk eng_clk eng_clk eng_clk eng_clk eng_clk hclk mdm_clk}
+set scan_skip_pattern {*sync_stage1*}
+set scan_band 100.0
