@@ -93,7 +93,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/foreshore_pbr_func.sdc",
       "constraints/foreshore_pbr_exceptions.sdc"

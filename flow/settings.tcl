@@ -1,8 +1,8 @@
 # Foreshore-PBR layout settings, by stage of the flow
 
 # outline: the bounding box, and the modem notch in its north-east corner as shares of it
-set die_width 3200.0
-set die_height 2560.0
+set die_width 3260.0
+set die_height 2610.0
 set notch_width_share 0.45
 set notch_height_share 0.40
 set core_margin 5.0

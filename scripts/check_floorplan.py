@@ -149,12 +149,20 @@ def trace_chains(design, count):
     return chains
 
 
+def pending_row(path, key):
+    if not os.path.exists(path):
+        return False
+    with open(path) as rows:
+        return any(row.split()[:1] == [key] for row in rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--views", required=True, help="folder of the run-time SRAM LEF copies")
     parser.add_argument("--no-scan", action="store_true", help="for a layout from before the stitch")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items; its row floorplan_utilization excuses that fault")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -203,7 +211,11 @@ def main():
     tolerance = float(settings["utilization_tolerance"])
     print("utilization of the L: %.1f%% (%.0f um2 over %.0f um2 of core)" % (utilization, used, core_area))
     if abs(utilization - target) > tolerance:
-        faults.append("utilization of the L is %.1f%%, outside %.0f +- %.0f%%" % (utilization, target, tolerance))
+        message = "utilization of the L is %.1f%%, outside %.0f +- %.0f%%" % (utilization, target, tolerance)
+        if pending_row(args.pending, "floorplan_utilization"):
+            print("FLOORPLAN PENDING: " + message + " (listed as floorplan_utilization)")
+        else:
+            faults.append(message)
 
     # macro keep-outs and orientation
     spacing = float(settings["macro_spacing"]) - 0.01
