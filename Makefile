@@ -24,7 +24,9 @@ define stage
 		|| { tail -20 $(basename $3).log; exit 1; }
 endef
 
-.PHONY: all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
+readme-picture: doc/images/placed.png
+
+.PHONY: readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
 	picture power-sources early floorplan-check floorplan-check-bad ci clean-flow
 
 all: place routability picture floorplan-check
@@ -85,6 +87,11 @@ picture: $(REPORTS)/placed.png
 $(REPORTS)/placed.png: $(PLACED).odb flow/image.tcl
 	env MACRO_VIEWS=$(VIEWS) IMAGE_DEF=$(PLACED).def IMAGE_OUT=$@ IMAGE_CONGESTION=$(REPORTS)/placed_rudy.png \
 		IMAGE_WIDTH=1600 $(DRAW_LAYOUT) flow/image.tcl > $(LAYOUT)/image.log 2>&1 || { tail -20 $(LAYOUT)/image.log; exit 1; }
+
+# the README's small picture, committed: the placed picture scaled down
+doc/images/placed.png: $(REPORTS)/placed.png
+	@mkdir -p doc/images
+	convert $< -resize 640x512 $@
 
 # IR-drop feed points for the sign-off configuration, from the met4 supply pins of the grid
 power-sources: $(LAYOUT)/2_pdn.odb flow/power_sources.tcl
