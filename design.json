@@ -79,9 +79,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=case +case=hop_order",
+      "+test=case +case=channels",
+      "+test=case +case=attacks",
+      "+test=case +case=aborts",
+      "+test=slots +case=slots",
+      "+test=backpressure +case=channels",
+      "+test=host",
+      "+test=reset_eng",
+      "+test=reset_ahb",
+      "+test=reset_mdm",
+      "+test=reset_all +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
