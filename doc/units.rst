@@ -205,12 +205,26 @@ Register bridge, AHB slave and registers
 ----------------------------------------
 
 ``pbr_ahb_slave`` (``hclk``) decodes every access and answers ERROR at once
-where the interface document says so. Other accesses go to
-``pbr_reg_bridge`` as a request with ``addr[11:0]``, ``write``,
-``wdata[31:0]``, ``size[1:0]``, held until the answer ``rdata[31:0]`` and
-``error`` come back. The bridge crosses with a four-phase request and
-acknowledge. Its engine side gives ``pbr_regs`` a request pulse with the
-held fields and takes a done pulse with ``rdata`` and ``error``. ``pbr_regs``
-(``eng_clk``) holds the registers and the memory windows: port 0 of
-``u_hop`` (policy 2) and the host's share of port 1 of ``u_profile``, which
-waits while the IFFT's peak search requests port 1.
+where the interface document says so, so nothing behind it produces an
+error. Other accesses go to ``pbr_reg_bridge`` as ``host_req`` with
+``host_addr[11:0]``, ``host_write`` and ``host_wdata[31:0]``, held until
+``host_done`` with ``host_rdata[31:0]``. ``host_up`` tells the slave that
+both sides of the bridge are out of reset. The bridge crosses with a
+four-phase request and acknowledge. Its engine side gives ``pbr_regs`` a
+``reg_req`` pulse with the held fields and takes ``reg_done`` with
+``reg_rdata``. It also carries ``irq_level`` from the registers to ``irq``.
+``pbr_regs`` (``eng_clk``) holds the registers and the memory windows: port 0
+of ``u_hop`` (policy 2) and the host's share of port 1 of ``u_profile``,
+which waits while the IFFT's peak search requests port 1
+(``ifft_profile_req``).
+
+The tone FIFO and the bridge also take ``scan_mode``, which holds their
+partner-down terms inactive in shift.
+
+Tone bank port 0
+----------------
+
+The intake's writes take port 0 of a tone bank first. The top gives the
+IFFT and the window their grant only when the intake is not writing, and
+the wrapper's policy 1 withholds it while the checker reads the same word
+on port 1.
