@@ -26,7 +26,7 @@ endef
 
 readme-picture: doc/images/placed.png
 
-.PHONY: readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
+.PHONY: model-check readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
 	picture power-sources early floorplan-check floorplan-check-bad ci clean-flow
 
 all: place routability picture floorplan-check
@@ -123,11 +123,15 @@ floorplan-check-bad: $(VIEWS)/stamp
 	@echo "floorplan check refused the bad floorplan, as it must"
 
 # continuous integration: the sign-off command's quick groups, then the flow and its checks
-ci: floorplan-check-bad
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+ci: floorplan-check-bad model-check
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) place routability picture
 	$(MAKE) early
 	$(MAKE) floorplan-check
+
+# the reference model's self-test, which also replays every generated case
+model-check:
+	python3 model/test_model.py
 
 clean-flow:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(VIEWS)
