@@ -180,6 +180,10 @@ def test_engine_steps_and_flags():
 
 def test_cases_match_model():
     folders = sorted(path for path in CASES.iterdir() if path.is_dir()) if CASES.exists() else []
+    # The floorplan check's bad input lives beside the model's cases and holds a DEF, not a case.
+    others = [path for path in folders if not (path / "counts.hex").exists()]
+    assert all(list(path.glob("*.def")) for path in others), ("folders that are no case", others)
+    folders = [path for path in folders if path not in others]
     assert folders, "no case folders"
     for folder in folders:
         problems = case_files.mismatches(folder)
