@@ -156,6 +156,145 @@ class Case:
         return case_files.replay(self.hop, self.writes, self.tones)
 
 
+# Amplitude bound
+
+AMP_RATIO = 12
+NUDGES = sorted(((di, dq) for di in range(-40, 41) for dq in range(-40, 41)),
+                key=lambda nudge: (abs(nudge[0]) + abs(nudge[1]), nudge))
+
+
+def tone_product(word, step, rate):
+    fields = model.tone_fields(word)
+    pi, pq = model.two_way_product(fields["li"], fields["lq"], fields["ri"], fields["rq"])
+    return model.rotate(pi, pq, step, rate)
+
+
+def bound_magnitude(reference, larger, inside):
+    """Magnitude of a tone just inside or just outside the amplitude test against one operand."""
+    if larger:
+        edge = AMP_RATIO * reference // 4
+        return edge if inside else edge + 1
+    edge = -(-4 * reference // AMP_RATIO)
+    return edge if inside else edge - 1
+
+
+def with_magnitude(word, step, rate, target):
+    """The tone word with its reflector tone scaled and nudged until m(y) is exactly target."""
+    fields = model.tone_fields(word)
+    scale = target / model.magnitude(*tone_product(word, step, rate))
+
+    # A strong tone needs a stronger local tone too, or the reflector tone clips.
+    local_scale = 1.0
+    reflector_peak = max(abs(fields["ri"]), abs(fields["rq"])) * scale
+    if reflector_peak > 30000:
+        local_scale = min(reflector_peak / 30000, 30000 / max(abs(fields["li"]), abs(fields["lq"])))
+    li = round(fields["li"] * local_scale)
+    lq = round(fields["lq"] * local_scale)
+    ri = round(fields["ri"] * scale / local_scale)
+    rq = round(fields["rq"] * scale / local_scale)
+    for di, dq in NUDGES:
+        candidate = model.tone_word(li, lq, ri + di, rq + dq, fields["channel"],
+                                    fields["path"], fields["sequence"], fields["first"], fields["last"],
+                                    fields["quality"])
+        if model.magnitude(*tone_product(candidate, step, rate)) == target:
+            return candidate
+    raise ValueError(f"no reflector tone gives magnitude {target}")
+
+
+# the four tones of one operand: larger or smaller than it, just inside or just outside
+BOUND_KINDS = [(True, True), (True, False), (False, True), (False, False)]
+
+
+def neighbor_bounds(specs, words, order, rate, paths):
+    """Tones at the amplitude bound against one received neighbor, k-1 or k+1, with no history.
+
+    Each bound tone has one neighbor received before it and the other one later,
+    so only that operand decides. Bound tones and their neighbors are kept apart.
+    """
+    position = {channel: index for index, channel in enumerate(order)}
+    taken = set()
+    bounds = []
+    for offset in (-1, 1):
+        for larger, inside in BOUND_KINDS:
+            found = None
+            for step in range(8, STEPS - 1):
+                channel = order[step]
+                near = channel + offset
+                far = channel - offset
+                if near not in position or position[near] >= step:
+                    continue
+                if far in position and position[far] < step:
+                    continue
+                for path in paths:
+                    spec = find_spec(specs, step, path)
+                    neighbor = find_spec(specs, position[near], path)
+                    if {(step, path), (position[near], path)} & taken:
+                        continue
+                    if spec.get("quality") == 0 or neighbor.get("quality") == 0:
+                        continue
+                    found = (spec, neighbor)
+                    break
+                if found:
+                    break
+            spec, neighbor = found
+            for step in (spec["step"] - 1, spec["step"], spec["step"] + 1, neighbor["step"]):
+                for path in range(PATHS):
+                    taken.add((step, path))
+            reference = model.magnitude(*tone_product(words[specs.index(neighbor)], neighbor["step"], rate))
+            index = specs.index(spec)
+            target = bound_magnitude(reference, larger, inside)
+            words[index] = with_magnitude(words[index], spec["step"], rate, target)
+            bounds.append((spec["step"], spec["path"], inside))
+    return bounds
+
+
+def history_bounds(specs, words, order, rate, history, paths):
+    """Tones at the amplitude bound against their history, with no neighbor received.
+
+    history maps (channel, path) to the previous procedure's word and step.
+    """
+    position = {channel: index for index, channel in enumerate(order)}
+    taken = set()
+    bounds = []
+    for larger, inside in BOUND_KINDS:
+        found = None
+        for step in range(1, STEPS - 1):
+            channel = order[step]
+            if any(k in position and position[k] < step for k in (channel - 1, channel + 1)):
+                continue
+            for path in paths:
+                if (channel, path) not in history or (step, path) in taken:
+                    continue
+                if find_spec(specs, step, path).get("quality") == 0:
+                    continue
+                found = find_spec(specs, step, path)
+                break
+            if found:
+                break
+        spec = found
+        for step in (spec["step"] - 1, spec["step"], spec["step"] + 1):
+            for path in range(PATHS):
+                taken.add((step, path))
+        old_word, old_step = history[(spec["channel"], spec["path"])]
+        reference = model.magnitude(*tone_product(old_word, old_step, rate))
+        index = specs.index(spec)
+        words[index] = with_magnitude(words[index], spec["step"], rate, bound_magnitude(reference, larger, inside))
+        bounds.append((spec["step"], spec["path"], inside))
+    return bounds
+
+
+def bounds_as_planned(number, bounds):
+    """Outside tones are rejected for amplitude alone, inside tones are not rejected."""
+    def check(engine):
+        found = {}
+        for word in engine.queue_words:
+            if word >> 60 == 3 and word >> 52 & 0xFF == number:
+                found[(word >> 36 & 0x7F, word >> 50 & 3)] = word >> 30 & 0x3F
+        return all(found.get((step, path)) == (None if inside else model.REASON_AMPLITUDE)
+                   for step, path, inside in bounds)
+    return check
+
+
 # Cases
 
 def case_workload():
@@ -190,8 +329,13 @@ def case_hop_order():
         for step in case.rng.sample(range(1, STEPS - 1), 4):
             find_spec(specs, step, path)["quality"] = 0
 
-    scene = two_ray_scene(case.rng, 33.0)
-    case.add(scene, specs, 0)
+    # A late direct ray makes the peak search read far into each profile.
+    scene = two_ray_scene(case.rng, 96.0)
+    words = [case.modem.word(scene, spec) for spec in specs]
+    bounds = neighbor_bounds(specs, words, order, case.modem.rate, (0, 1, 3))
+    case.tones += words
+    case.truth[0] = scene
+    case.intents.append(("amplitude bounds against k-1 and k+1", bounds_as_planned(0, bounds)))
     case.intents.append(("path 2 invalid", lambda engine: engine.trace[0]["paths"][2]["valid"] is False))
     case.intents.append(("paths 0, 1, 3 valid",
                          lambda engine: all(engine.trace[0]["paths"][p]["valid"] for p in (0, 1, 3))))
@@ -322,10 +466,16 @@ def case_aborts():
     sequence = 1
     cut = procedure_specs(sequence, sequences[sequence], steps=20)
     cut[-1].pop("last")
-    case.add(scene, cut)
+    cut_words = [case.modem.word(scene, spec) for spec in cut]
+    case.tones += cut_words
+    history = {(spec["channel"], spec["path"]): (word, spec["step"]) for spec, word in zip(cut, cut_words)}
 
     sequence = 4
-    case.add(scene, procedure_specs(sequence, sequences[sequence]), 1)
+    complete = procedure_specs(sequence, sequences[sequence])
+    words = [case.modem.word(scene, spec) for spec in complete]
+    bounds = history_bounds(complete, words, sequences[sequence], case.modem.rate, history, range(PATHS))
+    case.tones += words
+    case.truth[1] = scene
 
     tail = [{"step": 0, "path": 0, "channel": sequences[4][0], "sequence": 4},
             {"step": 1, "path": 0, "channel": sequences[4][1], "sequence": 4}]
@@ -335,6 +485,7 @@ def case_aborts():
                          lambda engine: [w for w in engine.queue_words if w >> 60 == 4]
                          == [model.abort_word(0, engine.trace[0]["accepted"], 0)]))
     case.intents.append(("five orphans", lambda engine: engine.orphans == 5))
+    case.intents.append(("amplitude bounds against the history", bounds_as_planned(1, bounds)))
     case.intents.append(("procedure 1 processed",
                          lambda engine: [t["number"] for t in engine.trace if not t["aborted"]] == [1]))
     return case

@@ -199,7 +199,41 @@
     case_final_checks(0, "workload");
   endtask
 
+  logic [31:0] profile_before [0:PROFILE_WORDS/2-1];
+
+  // The peak search holds host reads of the profile back for up to 64
+  // cycles, longer than the bridge's round trip. A CAPABILITY read goes
+  // before each profile read, so that an answer left from the previous
+  // access cannot pass for a profile word.
+  task automatic profile_poll(input string name);
+    logic [31:0] capability;
+    logic [31:0] value;
+    realtime read_start;
+    realtime longest;
+    int reads;
+    int w;
+    reg_read(REG_CAPABILITY, capability);
+    reads = 0;
+    longest = 0.0;
+    w = 0;
+    while (header_time.size() == 0) begin
+      reg_read(REG_CAPABILITY, value);
+      if (value !== capability)
+        fail($sformatf("%s: CAPABILITY read between profile reads: expected %08h, seen %08h", name, capability, value));
+      read_start = $realtime;
+      reg_read(PROFILE_BASE + 12'(4 * w), value);
+      if ($realtime - read_start > longest) longest = $realtime - read_start;
+      if (value !== profile_before[w] && value !== case_profile[w])
+        fail($sformatf("%s: profile word %0d read during processing: expected %08h or %08h, seen %08h", name, w,
+                       profile_before[w], case_profile[w], value));
+      reads++;
+      w = (w + 1) % (PROFILE_WORDS / 2);
+    end
+    note(name, $sformatf("%0d power profile reads during processing, the longest took %0.1f ns", reads, longest));
+  endtask
+
   task automatic test_case();
+    bit poll;
     int sent;
     stream_clear();
     load_case(case_name);
@@ -208,7 +242,13 @@
     sink_ready_percent = 70;
     sink_stall_permille = 1;
     allow_time(case_time_ns(case_words_of(WORD_HEADER)), {case_name, " tones"});
+
+    // With one procedure processed, each power profile word has two possible values
+    poll = (case_words_of(WORD_HEADER) == 1);
+    if (poll) for (int w = 0; w < PROFILE_WORDS / 2; w++) reg_read(PROFILE_BASE + 12'(4 * w), profile_before[w]);
+
     tone_stream(case_tone_list(), GAP_RANDOM, 0, sent);
+    if (poll) profile_poll(case_name);
     finish_streams(case_time_ns(case_words_of(WORD_HEADER)), case_name);
     sink_mode = SINK_READY;
     if (case_words_of(WORD_HEADER) > 0) profile_check(case_name, 1'b0, 1);

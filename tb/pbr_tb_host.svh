@@ -186,6 +186,7 @@
     tone_list_t second_procedure;
     logic [31:0] status;
     logic [31:0] value;
+    logic [31:0] capability;
     logic [7:0] byte_value;
     bit processing_seen;
     int reads;
@@ -233,8 +234,15 @@
       processing_seen = (status[3] === 1'b1);
     end
     if (!processing_seen) fail("STATUS.processing never seen while the second procedure was processed");
+
+    // Every profile word of a zero procedure reads 0 or all ones, so a
+    // CAPABILITY read goes between them to make a stale answer visible.
+    reg_read(REG_CAPABILITY, capability);
     reads = 0;
     for (int w = 0; w < PROFILE_WORDS; w += 7) begin
+      reg_read(REG_CAPABILITY, value);
+      if (value !== capability)
+        fail($sformatf("CAPABILITY read between profile reads: expected %08h, seen %08h", capability, value));
       reg_read(PROFILE_BASE + 12'(4 * w), value);
       reads++;
       if (value !== ((w < 256) ? 32'h0 : 32'hFFFF_FFFF))

@@ -72,6 +72,9 @@ package pbr_tb_pkg;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_HOLD = 2;
 
+  // offer of an announced REJECT
+  localparam int REJECT_OFFER_CYCLES = 6;
+
   // tone gap modes
   localparam int GAP_NONE = 0;
   localparam int GAP_RANDOM = 1;

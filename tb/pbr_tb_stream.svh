@@ -20,6 +20,9 @@
   int sink_ready_percent = 100;
   int sink_stall_permille = 0;
   int sink_stall_left = 0;
+  int sink_burst_left = 0;
+  int sink_burst_kind = 0;
+  bit sink_toggle = 1'b0;
 
   longint eng_cycle = 0;
   bit stream_prev_valid = 1'b0;
@@ -27,6 +30,7 @@
   logic [63:0] stream_prev_data = '0;
   bit rej_prev = 1'b0;
   realtime offer_time = 0.0;
+  int reject_unoffered = 0;
 
   function automatic string stream_name(input int stream);
     return (stream == 0) ? "queue" : "results";
@@ -197,6 +201,21 @@
     case (sink_mode)
       SINK_HOLD: return 1'b0;
       SINK_RANDOM: begin
+        // Short bursts of strict patterns, so that words are loaded in the
+        // cycle that the previous one is taken and in the cycle after.
+        if (sink_burst_left > 0) begin
+          sink_burst_left--;
+          sink_toggle = !sink_toggle;
+          case (sink_burst_kind)
+            0: return sink_toggle;
+            1: return (sink_burst_left % 3) != 0;
+            default: return (sink_burst_left % 4) < 2;
+          endcase
+        end
+        if (int'($urandom_range(999)) < 5) begin
+          sink_burst_left = int'($urandom_range(120, 30));
+          sink_burst_kind = int'($urandom_range(2));
+        end
         if (sink_stall_left > 0) begin
           sink_stall_left--;
           return 1'b0;
@@ -239,6 +258,16 @@
         if (rej_prev) fail("rej_valid high in two successive cycles");
         if ($isunknown({rej_path, rej_channel})) fail("X on rej_path or rej_channel with rej_valid");
         rej_events.push_back('{path: int'(rej_path), channel: int'(rej_channel), at: $realtime});
+      end
+      // A source does not wait for ready, so a REJECT that rej_valid has
+      // announced is on offer a few cycles later even while res_ready is low.
+      if (res_valid !== 1'b1 && rej_matched < rej_events.size() && !engine_reset_near($realtime)) begin
+        reject_unoffered++;
+        if (reject_unoffered == REJECT_OFFER_CYCLES)
+          fail($sformatf("res_valid low for %0d cycles with the REJECT of rej_valid at %0.1f ns not yet offered",
+                         reject_unoffered, rej_events[rej_matched].at));
+      end else begin
+        reject_unoffered = 0;
       end
       if (res_valid === 1'b1 && !(stream_prev_valid && !stream_prev_ready)) offer_time = $realtime;
       if (res_valid === 1'b1 && res_ready === 1'b1) take_word(res_data, offer_time);
