@@ -97,6 +97,8 @@ module pbr_lane #(
   logic [SLOT_BITS-1:0] slot_s4;
   logic [19:0]          base_high_re;
   logic [19:0]          base_high_im;
+  logic [39:0]          read_re;
+  logic [39:0]          read_im;
 
   pbr_clock_gate u_clock_gate (
     .clk     (clk),
@@ -176,18 +178,43 @@ module pbr_lane #(
     end
   end
 
+  // accumulator selection, by a compare per slot since SLOTS need not be a
+  // power of two
+  always_comb begin
+    base_low_re = '0;
+    base_low_im = '0;
+    base_high_re = '0;
+    base_high_im = '0;
+    read_re = '0;
+    read_im = '0;
+    for (int n = 0; n < SLOTS; n++) begin
+      if (mode_s3 == ACC_ADD && slot_s3 == SLOT_BITS'(n)) begin
+        base_low_re = acc_low_re[n];
+        base_low_im = acc_low_im[n];
+      end
+      if (mode_s4 == ACC_ADD && slot_s4 == SLOT_BITS'(n)) begin
+        base_high_re = acc_high_re[n];
+        base_high_im = acc_high_im[n];
+      end
+      if (read_slot == SLOT_BITS'(n)) begin
+        read_re = {acc_high_re[n], acc_low_re[n]};
+        read_im = {acc_high_im[n], acc_low_im[n]};
+      end
+    end
+  end
+
   // low half of the accumulate
   assign addend_re = (mode_s3 == ACC_LOAD || mode_s3 == ACC_ADD) ? 40'(product_re) : 40'd0;
   assign addend_im = (mode_s3 == ACC_LOAD || mode_s3 == ACC_ADD) ? 40'(product_im) : 40'd0;
-  assign base_low_re = (mode_s3 == ACC_ADD) ? acc_low_re[slot_s3] : 20'd0;
-  assign base_low_im = (mode_s3 == ACC_ADD) ? acc_low_im[slot_s3] : 20'd0;
   assign sum_low_re = {1'b0, base_low_re} + {1'b0, addend_re[19:0]};
   assign sum_low_im = {1'b0, base_low_im} + {1'b0, addend_im[19:0]};
 
   always_ff @(posedge gclk) begin
-    if (mode_s3 != ACC_HOLD) begin
-      acc_low_re[slot_s3] <= sum_low_re[19:0];
-      acc_low_im[slot_s3] <= sum_low_im[19:0];
+    for (int n = 0; n < SLOTS; n++) begin
+      if (mode_s3 != ACC_HOLD && slot_s3 == SLOT_BITS'(n)) begin
+        acc_low_re[n] <= sum_low_re[19:0];
+        acc_low_im[n] <= sum_low_im[19:0];
+      end
     end
     carry_re <= sum_low_re[20];
     carry_im <= sum_low_im[20];
@@ -197,20 +224,19 @@ module pbr_lane #(
   end
 
   // high half of the accumulate, one cycle later
-  assign base_high_re = (mode_s4 == ACC_ADD) ? acc_high_re[slot_s4] : 20'd0;
-  assign base_high_im = (mode_s4 == ACC_ADD) ? acc_high_im[slot_s4] : 20'd0;
-
   always_ff @(posedge gclk) begin
-    if (mode_s4 != ACC_HOLD) begin
-      acc_high_re[slot_s4] <= base_high_re + addend_high_re + 20'(carry_re);
-      acc_high_im[slot_s4] <= base_high_im + addend_high_im + 20'(carry_im);
+    for (int n = 0; n < SLOTS; n++) begin
+      if (mode_s4 != ACC_HOLD && slot_s4 == SLOT_BITS'(n)) begin
+        acc_high_re[n] <= base_high_re + addend_high_re + 20'(carry_re);
+        acc_high_im[n] <= base_high_im + addend_high_im + 20'(carry_im);
+      end
     end
   end
 
   // readout
   always_ff @(posedge gclk) begin
-    acc_re <= {acc_high_re[read_slot], acc_low_re[read_slot]};
-    acc_im <= {acc_high_im[read_slot], acc_low_im[read_slot]};
+    acc_re <= read_re;
+    acc_im <= read_im;
   end
 
 endmodule

@@ -1,14 +1,16 @@
 // Lanes phases of a procedure: covariance, subspace iteration and MUSIC scan.
 //
 // The covariance of the four paths is built on the lanes from the snapshot
-// window and written as R to both work memories. Then the subspace rounds of
-// all four paths run at once: one column chain per path sequences its dot
-// products, updates, norms and scaling on the lanes, and the R*Q of a path
-// whose chain waits fills the lane cycles in between. Last, the scan forms
-// the pseudo-spectrum of each path, writes it to the profile memory and
-// finds the first path, and the results wait for the result unit.
+// window and written as R to both work memories. Then ACTIVE_PATHS paths at
+// a time (paths 0 and 1, then 2 and 3, or all four) run their 16 subspace
+// rounds together: one column chain per path sequences its dot products,
+// updates, norms and scaling on the lanes, and the R*Q of a path whose chain
+// waits fills the lane cycles in between. The scan of those paths follows,
+// writes their pseudo-spectra to the profile memory and finds their first
+// paths, and after the last group the results wait for the result unit.
 module pbr_music #(
-  parameter int LANES = pbr_pkg::LANES
+  parameter int LANES = pbr_pkg::LANES,
+  parameter int ACTIVE_PATHS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -64,18 +66,17 @@ module pbr_music #(
   localparam int COV_STEPS = (36 + LANES - 1) / LANES;
   localparam int RQ_STEPS = (32 + LANES - 1) / LANES;
   localparam int GROUPS = (8 + LANES - 1) / LANES;
-  localparam int SCAN_SLOTS = (512 + LANES - 1) / LANES;
   localparam int SLOTS = COV_STEPS;
   localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
   localparam int COV_STEP_BITS = (COV_STEPS > 1) ? $clog2(COV_STEPS) : 1;
   localparam int RQ_STEP_BITS = (RQ_STEPS > 1) ? $clog2(RQ_STEPS) : 1;
   localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
-  localparam int TAG_BITS = 4;
+  localparam int LOCAL_BITS = (ACTIVE_PATHS > 1) ? $clog2(ACTIVE_PATHS) : 1;
+  localparam int TAG_BITS = LOCAL_BITS + 2;
+  localparam int INIT_STEPS = ACTIVE_PATHS * RQ_STEPS;
 
   // product stage of the lanes, counted from the issue registers
   localparam int PRODUCT_DELAY = 4;
-
-  localparam logic [1:0] ACC_HOLD = 2'd0;
 
   localparam logic [2:0] OP_DOT = 3'd0;
   localparam logic [2:0] OP_UPDATE = 3'd1;
@@ -83,9 +84,8 @@ module pbr_music #(
   localparam logic [2:0] OP_ENERGY = 3'd3;
   localparam logic [2:0] OP_SCALE = 3'd4;
 
-  localparam logic [4:0] A_VECTOR = 5'd0;
-  localparam logic [4:0] A_Z = 5'd12;
-  localparam logic [4:0] A_SCALAR = 5'd20;
+  localparam logic [3:0] A_VECTOR = 4'd0;
+  localparam logic [3:0] A_SCALAR = 4'd12;
   localparam logic [3:0] B_Z = 4'd0;
   localparam logic [3:0] B_SCALAR = 4'd12;
   localparam logic [3:0] B_STEER = 4'd13;
@@ -102,6 +102,14 @@ module pbr_music #(
   logic                    cov_start;
   logic                    sub_start;
   logic                    scan_start;
+  logic                    second_group;
+  logic [1:0]              first_path;
+  logic [6:0]              init_count;
+  logic                    init_write;
+  logic [LOCAL_BITS-1:0]   init_path;
+  logic [RQ_STEP_BITS-1:0] init_step;
+  logic [LANES-1:0][31:0]  init_data;
+  logic                    chains_start;
   logic [2:0]              slot;
   logic [3:0][79:0]        received;
   logic [3:0][6:0]         m0;
@@ -120,7 +128,7 @@ module pbr_music #(
   logic [7:0][31:0]        window_words;
   logic                    cov_issue;
   logic [COV_STEP_BITS-1:0] cov_step;
-  logic [LANES-1:0][4:0]   cov_a_select;
+  logic [LANES-1:0][3:0]   cov_a_select;
   logic [LANES-1:0][3:0]   cov_b_select;
   logic [LANES-1:0][1:0]   cov_mode;
   logic                    cov_read;
@@ -131,14 +139,14 @@ module pbr_music #(
   logic [3:0][6:0]         snapshots;
 
   // R*Q
-  logic [3:0]              rq_request;
-  logic [3:0]              rq_done;
+  logic [ACTIVE_PATHS-1:0] rq_request;
+  logic [ACTIVE_PATHS-1:0] rq_done;
   logic                    rq_want;
   logic                    rq_grant;
-  logic [1:0]              rq_path;
+  logic [LOCAL_BITS-1:0]   rq_path;
   logic [2:0]              rq_row;
   logic [RQ_STEP_BITS-1:0] rq_step;
-  logic [LANES-1:0][4:0]   rq_a_select;
+  logic [LANES-1:0][3:0]   rq_a_select;
   logic [LANES-1:0][3:0]   rq_b_select;
   logic [LANES-1:0][1:0]   rq_mode;
   logic [7:0][31:0]        r_column;
@@ -146,47 +154,51 @@ module pbr_music #(
   logic                    rq_read;
   logic [RQ_STEP_BITS-1:0] rq_read_slot;
   logic                    rq_q_write;
-  logic [1:0]              rq_q_path;
+  logic [LOCAL_BITS-1:0]   rq_q_path;
   logic [RQ_STEP_BITS-1:0] rq_q_step;
   logic [LANES-1:0][31:0]  rq_q_data;
 
   // column chains
-  logic [3:0]              chain_finished;
-  logic [3:0][1:0]         chain_column;
-  logic [3:0][7:0][31:0]   chain_data;
-  logic [3:0]              chain_request;
-  logic [3:0][2:0]         chain_code;
-  logic [3:0][1:0]         chain_op_column;
-  logic [3:0]              chain_grant;
-  logic [3:0][7:0][37:0]   chain_z;
-  logic [3:0][31:0]        chain_scalar_a;
-  logic [3:0][37:0]        chain_scalar_b;
-  logic [3:0]              chain_result;
-  logic [3:0]              chain_sum;
+  logic [ACTIVE_PATHS-1:0] chain_finished;
+  logic [ACTIVE_PATHS-1:0][1:0]       chain_column;
+  logic [ACTIVE_PATHS-1:0][7:0][31:0] chain_data;
+  logic [ACTIVE_PATHS-1:0] chain_request;
+  logic [ACTIVE_PATHS-1:0][2:0]       chain_code;
+  logic [ACTIVE_PATHS-1:0][1:0]       chain_op_column;
+  logic [ACTIVE_PATHS-1:0] chain_grant;
+  logic [ACTIVE_PATHS-1:0][7:0][37:0] chain_z;
+  logic [ACTIVE_PATHS-1:0][31:0]      chain_scalar_a;
+  logic [ACTIVE_PATHS-1:0][37:0]      chain_scalar_b;
+  logic [ACTIVE_PATHS-1:0] chain_result;
+  logic [ACTIVE_PATHS-1:0] chain_sum;
   logic                    chain_pick;
-  logic [1:0]              pick_path;
+  logic [LOCAL_BITS-1:0]   pick_path;
   logic                    locked;
-  logic [1:0]              lock_path;
+  logic [LOCAL_BITS-1:0]   lock_path;
   logic [GROUP_BITS-1:0]   group;
   logic                    group_last;
   logic [2:0]              pick_code;
   logic [1:0]              pick_column;
 
   // subspace columns
-  logic [1:0]              row_path;
+  logic [LOCAL_BITS-1:0]   row_path;
   logic [2:0]              row_index;
   logic [3:0][31:0]        row_data;
   logic [7:0][31:0]        column_data;
   logic                    scale_write;
+  logic                    store_write;
+  logic [LOCAL_BITS-1:0]   store_path;
+  logic [RQ_STEP_BITS-1:0] store_step;
+  logic [LANES-1:0][31:0]  store_data;
   logic [LANES-1:0][31:0]  scale_data;
 
   // scan
   logic                    scan_done;
   logic                    scan_issue;
-  logic [1:0]              scan_path;
+  logic [LOCAL_BITS-1:0]   scan_path;
   logic [2:0]              scan_row;
   logic                    scan_slot;
-  logic [LANES-1:0][4:0]   scan_a_select;
+  logic [LANES-1:0][3:0]   scan_a_select;
   logic [LANES-1:0][1:0]   scan_mode;
   logic [LANES-1:0][31:0]  steer;
   logic                    scan_read;
@@ -198,7 +210,7 @@ module pbr_music #(
   logic [3:0][15:0]        scan_dmin;
 
   // decided step, before the issue registers
-  logic [LANES-1:0][4:0]   next_a_select;
+  logic [LANES-1:0][3:0]   next_a_select;
   logic [LANES-1:0][3:0]   next_b_select;
   logic [LANES-1:0][1:0]   next_mode;
   logic                    next_conj_a;
@@ -212,7 +224,7 @@ module pbr_music #(
   logic [37:0]             next_scalar_b;
 
   // issue registers
-  logic [LANES-1:0][4:0]   a_select;
+  logic [LANES-1:0][3:0]   a_select;
   logic [LANES-1:0][3:0]   b_select;
   logic [LANES-1:0][1:0]   lane_mode;
   logic                    conj_a;
@@ -227,12 +239,12 @@ module pbr_music #(
 
   // chain step tags, from the issue registers to the lane products
   logic [PRODUCT_DELAY:0]                 tag_valid;
-  logic [PRODUCT_DELAY:0][1:0]            tag_path;
+  logic [PRODUCT_DELAY:0][LOCAL_BITS-1:0] tag_path;
   logic [PRODUCT_DELAY:0][2:0]            tag_code;
   logic [PRODUCT_DELAY:0][1:0]            tag_column;
   logic [PRODUCT_DELAY:0][GROUP_BITS-1:0] tag_group;
   logic                    product_valid;
-  logic [1:0]              product_path;
+  logic [LOCAL_BITS-1:0]   product_path;
   logic [2:0]              product_code;
   logic [1:0]              product_column;
   logic [GROUP_BITS-1:0]   product_group;
@@ -261,6 +273,7 @@ module pbr_music #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
+      second_group <= 1'b0;
       cov_start <= 1'b0;
       sub_start <= 1'b0;
       scan_start <= 1'b0;
@@ -277,22 +290,29 @@ module pbr_music #(
           end
         end
         PHASE_COVARIANCE: begin
+          second_group <= 1'b0;
           if (cov_done) begin
             phase <= PHASE_SUBSPACE;
             sub_start <= 1'b1;
           end
         end
         PHASE_SUBSPACE: begin
-          if (!sub_start && chain_finished == 4'hF) begin
+          if (!sub_start && init_count == 7'd0 && !chains_start && chain_finished == '1) begin
             phase <= PHASE_SCAN;
             scan_start <= 1'b1;
           end
         end
         PHASE_SCAN: begin
           if (scan_done) begin
-            phase <= PHASE_RESULTS;
-            for (int path = 0; path < 4; path++) begin
-              path_valid[path] <= snapshots[path] >= min_snapshots;
+            if (ACTIVE_PATHS == 2 && !second_group) begin
+              phase <= PHASE_SUBSPACE;
+              sub_start <= 1'b1;
+              second_group <= 1'b1;
+            end else begin
+              phase <= PHASE_RESULTS;
+              for (int path = 0; path < 4; path++) begin
+                path_valid[path] <= snapshots[path] >= min_snapshots;
+              end
             end
           end
         end
@@ -310,6 +330,40 @@ module pbr_music #(
       slot <= proc_slot;
       received <= proc_received;
       m0 <= peak_m0;
+    end
+  end
+
+  assign first_path = (ACTIVE_PATHS == 2 && second_group) ? 2'd2 : 2'd0;
+
+  // Each group of paths starts from the identity, written into the column
+  // store through its R*Q port before the chains start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_count <= '0;
+      chains_start <= 1'b0;
+    end else begin
+      chains_start <= init_count == 7'd1;
+      if (sub_start) begin
+        init_count <= 7'(INIT_STEPS);
+      end else if (init_count != 7'd0) begin
+        init_count <= init_count - 7'd1;
+      end
+    end
+  end
+
+  assign init_write = init_count != 7'd0;
+  assign init_path = LOCAL_BITS'((init_count - 7'd1) / 7'(RQ_STEPS));
+  assign init_step = RQ_STEP_BITS'((init_count - 7'd1) % 7'(RQ_STEPS));
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      init_data[lane] = '0;
+      for (int step = 0; step < RQ_STEPS; step++) begin
+        if (init_step == RQ_STEP_BITS'(step) && (step * LANES + lane) < 32
+            && (step * LANES + lane) / 4 == (step * LANES + lane) % 4) begin
+          init_data[lane] = 32'h0000_4000;
+        end
+      end
     end
   end
 
@@ -357,10 +411,12 @@ module pbr_music #(
 
   // R*Q
   pbr_music_rq #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .ACTIVE_PATHS (ACTIVE_PATHS)
   ) u_rq (
     .clk            (clk),
     .rst_n          (rst_n),
+    .first_path     (first_path),
     .request        (rq_request),
     .done           (rq_done),
     .issue_want     (rq_want),
@@ -387,13 +443,13 @@ module pbr_music #(
   );
 
   // column chains
-  for (genvar path = 0; path < 4; path++) begin : g_chain
+  for (genvar path = 0; path < ACTIVE_PATHS; path++) begin : g_chain
     pbr_music_column #(
       .LANES (LANES)
     ) u_column (
       .clk           (clk),
       .rst_n         (rst_n),
-      .start         (sub_start),
+      .start         (chains_start),
       .finished      (chain_finished[path]),
       .rq_request    (rq_request[path]),
       .rq_done       (rq_done[path]),
@@ -424,15 +480,15 @@ module pbr_music #(
   // requesting path goes first. R*Q takes the cycles that no chain wants.
   always_comb begin
     chain_pick = 1'b0;
-    pick_path = 2'd0;
+    pick_path = '0;
     if (locked) begin
       chain_pick = 1'b1;
       pick_path = lock_path;
     end else if (phase == PHASE_SUBSPACE) begin
-      for (int path = 3; path >= 0; path--) begin
+      for (int path = ACTIVE_PATHS - 1; path >= 0; path--) begin
         if (chain_request[path]) begin
           chain_pick = 1'b1;
-          pick_path = 2'(path);
+          pick_path = LOCAL_BITS'(path);
         end
       end
     end
@@ -468,15 +524,20 @@ module pbr_music #(
     end
   end
 
+  assign store_write = init_write || rq_q_write;
+  assign store_path = init_write ? init_path : rq_q_path;
+  assign store_step = init_write ? init_step : rq_q_step;
+  assign store_data = init_write ? init_data : rq_q_data;
+
   pbr_music_qstore #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .ACTIVE_PATHS (ACTIVE_PATHS)
   ) u_qstore (
     .clk          (clk),
-    .init         (sub_start),
-    .rq_write     (rq_q_write),
-    .rq_path      (rq_q_path),
-    .rq_step      (rq_q_step),
-    .rq_data      (rq_q_data),
+    .rq_write     (store_write),
+    .rq_path      (store_path),
+    .rq_step      (store_step),
+    .rq_data      (store_data),
     .scale_write  (scale_write),
     .scale_path   (product_path),
     .scale_column (product_column),
@@ -494,11 +555,13 @@ module pbr_music #(
 
   // scan
   pbr_music_scan #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .ACTIVE_PATHS (ACTIVE_PATHS)
   ) u_scan (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (scan_start),
+    .first_path      (first_path),
     .m0              (m0),
     .threshold       (music_threshold),
     .done            (scan_done),
@@ -549,11 +612,11 @@ module pbr_music #(
       for (int lane = 0; lane < LANES; lane++) begin
         case (pick_code)
           OP_DOT: begin
-            next_a_select[lane] = A_VECTOR + 5'((int'(group) * LANES + lane) % 8);
+            next_a_select[lane] = A_VECTOR + 4'((int'(group) * LANES + lane) % 8);
             next_b_select[lane] = B_Z + 4'((int'(group) * LANES + lane) % 8);
           end
           OP_UPDATE: begin
-            next_a_select[lane] = A_VECTOR + 5'((int'(group) * LANES + lane) % 8);
+            next_a_select[lane] = A_VECTOR + 4'((int'(group) * LANES + lane) % 8);
             next_b_select[lane] = B_SCALAR;
           end
           OP_NORM: begin
@@ -561,18 +624,24 @@ module pbr_music #(
             next_b_select[lane] = B_Z + 4'((int'(group) * LANES + lane) % 8);
           end
           OP_ENERGY: begin
-            next_a_select[lane] = A_Z + 5'((int'(group) * LANES + lane) % 8);
+            next_a_select[lane] = A_VECTOR + 4'((int'(group) * LANES + lane) % 8);
             next_b_select[lane] = B_Z + 4'((int'(group) * LANES + lane) % 8);
           end
           default: begin
-            next_a_select[lane] = A_Z + 5'((int'(group) * LANES + lane) % 8);
+            next_a_select[lane] = A_VECTOR + 4'((int'(group) * LANES + lane) % 8);
             next_b_select[lane] = B_SCALAR;
           end
         endcase
       end
       next_conj_a = pick_code == OP_DOT;
       next_conj_b = pick_code == OP_ENERGY;
-      next_x = column_data;
+      for (int n = 0; n < 8; n++) begin
+        if (pick_code == OP_ENERGY || pick_code == OP_SCALE) begin
+          next_x[n] = {chain_z[pick_path][n][34:19], chain_z[pick_path][n][15:0]};
+        end else begin
+          next_x[n] = column_data[n];
+        end
+      end
       next_z = chain_z[pick_path];
       next_scalar_a = chain_scalar_a[pick_path];
       next_scalar_b = chain_scalar_b[pick_path];
@@ -678,7 +747,7 @@ module pbr_music #(
 
   always_comb begin
     chain_sum = '0;
-    chain_sum[sum_tag[3:2]] = sum_valid;
+    chain_sum[sum_tag[TAG_BITS-1:2]] = sum_valid;
   end
 
   // window and crossbar

@@ -321,6 +321,8 @@ module pbr_music_column #(
       dot_im <= next_dot_im;
     end
     if (head_state == HEAD_DOT_WAIT && sum_valid && !sum_energy && sum_last) begin
+      assert (next_dot_re >>> 32 == 0 || next_dot_re >>> 32 == -1)
+        else $error("%m: projection out of range");
       d_re <= 19'(next_dot_re >>> 14);
       d_im <= 19'(next_dot_im >>> 14);
     end

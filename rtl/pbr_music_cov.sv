@@ -32,7 +32,7 @@ module pbr_music_cov #(
   // lane steps
   output logic                        issue_valid,
   output logic [STEP_BITS-1:0]        issue_step,
-  output logic [LANES-1:0][4:0]       issue_a_select,
+  output logic [LANES-1:0][3:0]       issue_a_select,
   output logic [LANES-1:0][3:0]       issue_b_select,
   output logic [LANES-1:0][1:0]       issue_mode,
 
@@ -59,11 +59,12 @@ module pbr_music_cov #(
   localparam int DRAIN = 6;
   localparam int WRITE_DELAY = 5;
 
-  typedef logic [35:0][2:0] entry_rows_t;
-  typedef logic [39:0][5:0] read_order_t;
+  typedef logic [63:0][2:0] entry_rows_t;
+  typedef logic [63:0][5:0] read_order_t;
 
   function automatic entry_rows_t entry_rows(input logic first);
     int e;
+    entry_rows = '0;
     e = 0;
     for (int a = 0; a < 8; a++) begin
       for (int b = a; b < 8; b++) begin
@@ -76,6 +77,9 @@ module pbr_music_cov #(
   function automatic int entry_of(input int a, input int b);
     return 8 * a - (a * (a - 1)) / 2 + (b - a);
   endfunction
+
+  localparam entry_rows_t ENTRY_A = entry_rows(1'b1);
+  localparam entry_rows_t ENTRY_B = entry_rows(1'b0);
 
   // pass one reads the diagonal pairs, pass two every pair and each
   // self-paired entry twice
@@ -106,8 +110,6 @@ module pbr_music_cov #(
     end
   endfunction
 
-  localparam entry_rows_t ENTRY_A = entry_rows(1'b1);
-  localparam entry_rows_t ENTRY_B = entry_rows(1'b0);
   localparam read_order_t PASS_ONE = read_order(1'b1);
   localparam read_order_t PASS_TWO = read_order(1'b0);
 
@@ -126,6 +128,7 @@ module pbr_music_cov #(
   logic [6:0]           valid_count;
   logic                 last_step;
   logic                 last_position;
+  logic [LANES-1:0][5:0] lane_entry;
 
   // readout side
   read_state_t          read_state;
@@ -210,9 +213,10 @@ module pbr_music_cov #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      issue_a_select[lane] = {2'b00, ENTRY_A[(lane + LANES * int'(issue_step)) % 36]};
-      issue_b_select[lane] = {1'b0, ENTRY_B[(lane + LANES * int'(issue_step)) % 36]};
-      if (lane + LANES * int'(issue_step) >= 36) begin
+      lane_entry[lane] = 6'(lane) + 6'(LANES) * 6'(issue_step);
+      issue_a_select[lane] = {1'b0, ENTRY_A[lane_entry[lane]]};
+      issue_b_select[lane] = {1'b0, ENTRY_B[lane_entry[lane]]};
+      if (lane_entry[lane] >= 6'd36) begin
         issue_mode[lane] = ACC_HOLD;
       end else if (position == 7'd0) begin
         issue_mode[lane] = snapshot_valid ? ACC_LOAD : ACC_CLEAR;
@@ -295,8 +299,12 @@ module pbr_music_cov #(
     tag_lane <= LANE_BITS'(int'(read_entry) % LANES);
     data_pairs <= tag_pairs;
     data_second <= tag_second;
-    data_re <= lane_acc_re[tag_lane];
-    data_im <= lane_acc_im[tag_lane];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tag_lane == LANE_BITS'(lane)) begin
+        data_re <= lane_acc_re[lane];
+        data_im <= lane_acc_im[lane];
+      end
+    end
   end
 
   // forward-backward sums

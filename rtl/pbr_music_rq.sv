@@ -9,21 +9,24 @@
 // shift each entry and write it over its Q entry.
 module pbr_music_rq #(
   parameter int LANES = pbr_pkg::LANES,
+  parameter int ACTIVE_PATHS = 2,
   parameter int RQ_STEPS = (32 + LANES - 1) / LANES,
-  localparam int STEP_BITS = (RQ_STEPS > 1) ? $clog2(RQ_STEPS) : 1
+  localparam int STEP_BITS = (RQ_STEPS > 1) ? $clog2(RQ_STEPS) : 1,
+  localparam int LOCAL_BITS = (ACTIVE_PATHS > 1) ? $clog2(ACTIVE_PATHS) : 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic [3:0]             request,
-  output logic [3:0]             done,
+  input  logic [1:0]             first_path,
+  input  logic [ACTIVE_PATHS-1:0] request,
+  output logic [ACTIVE_PATHS-1:0] done,
 
   // lane steps
   output logic                   issue_want,
   input  logic                   issue_grant,
-  output logic [1:0]             issue_path,
+  output logic [LOCAL_BITS-1:0]  issue_path,
   output logic [2:0]             issue_row,
   output logic [STEP_BITS-1:0]   issue_step,
-  output logic [LANES-1:0][4:0]  issue_a_select,
+  output logic [LANES-1:0][3:0]  issue_a_select,
   output logic [LANES-1:0][3:0]  issue_b_select,
   output logic [LANES-1:0][1:0]  issue_mode,
   output logic [7:0][31:0]       r_column,
@@ -42,7 +45,7 @@ module pbr_music_rq #(
 
   // normalized Z over Q
   output logic                   q_write,
-  output logic [1:0]             q_path,
+  output logic [LOCAL_BITS-1:0]  q_path,
   output logic [STEP_BITS-1:0]   q_step,
   output logic [LANES-1:0][31:0] q_data
 );
@@ -52,18 +55,16 @@ module pbr_music_rq #(
   localparam logic [1:0] ACC_ADD = 2'd2;
   localparam int DRAIN = 6;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     READ_IDLE,
-    READ_DRAIN,
-    READ_LARGEST,
-    READ_LENGTH,
+    READ_COLLECT,
     READ_SHIFT,
     READ_FINISH
   } read_state_t;
 
   // issue of the steps
   logic                 running;
-  logic [1:0]           path;
+  logic [LOCAL_BITS-1:0] path;
   logic [2:0]           row;
   logic [STEP_BITS-1:0] step;
   logic [4:0]           hold_off;
@@ -71,8 +72,10 @@ module pbr_music_rq #(
   logic                 last_grant;
   logic                 rows_needed_ok;
   logic [2:0]           rows_needed;
-  logic [3:0]           waiting;
-  logic [1:0]           next_path;
+  logic [ACTIVE_PATHS-1:0] waiting;
+  logic [LOCAL_BITS-1:0] next_path;
+  logic [LOCAL_BITS-1:0] candidate;
+  logic [1:0]           real_path;
 
   // column fetch
   logic [3:0]           fetch_column;
@@ -89,13 +92,16 @@ module pbr_music_rq #(
 
   // readout
   read_state_t          read_state;
-  logic [1:0]           read_path;
+  logic [LOCAL_BITS-1:0] read_path;
   logic [2:0]           wait_count;
   logic [STEP_BITS-1:0] read_step;
   logic                 read_last;
+  logic [DRAIN:0]       largest_pending;
+  logic [DRAIN:0][STEP_BITS-1:0] largest_slot;
   logic                 largest_valid;
   logic                 shift_valid;
   logic [STEP_BITS-1:0] data_step;
+  logic [LANES-1:0][5:0] data_entry;
   logic [3:0][39:0]     slot_bits;
   logic [3:0][39:0]     column_bits;
   logic [3:0][5:0]      column_length;
@@ -116,14 +122,20 @@ module pbr_music_rq #(
   // enough that its first writes to a slot follow the last read of it.
   assign last_step = step == STEP_BITS'(RQ_STEPS - 1);
   assign last_grant = running && issue_grant && last_step && row == 3'd7;
-  assign waiting = request & ~((read_state == READ_IDLE) ? 4'd0 : 4'd1 << read_path);
+  always_comb begin
+    waiting = request;
+    if (read_state != READ_IDLE) begin
+      waiting[read_path] = 1'b0;
+    end
+  end
 
   // paths take turns after the one served last
   always_comb begin
     next_path = path;
-    for (int offset = 4; offset >= 1; offset--) begin
-      if (waiting[2'(int'(path) + offset)]) begin
-        next_path = 2'(int'(path) + offset);
+    for (int offset = ACTIVE_PATHS; offset >= 1; offset--) begin
+      candidate = path + LOCAL_BITS'(offset);
+      if (waiting[candidate]) begin
+        next_path = candidate;
       end
     end
   end
@@ -142,7 +154,7 @@ module pbr_music_rq #(
       if (!running) begin
         row <= '0;
         step <= '0;
-        if (waiting != 4'd0) begin
+        if (waiting != '0) begin
           running <= 1'b1;
           path <= next_path;
         end
@@ -153,14 +165,28 @@ module pbr_music_rq #(
         end
         if (last_grant) begin
           running <= 1'b0;
-          hold_off <= 5'(RQ_STEPS + 2);
+          hold_off <= 5'd3;
         end
       end
     end
   end
 
-  // readout sequencing
+  // The first read of a slot follows its last step by DRAIN + 1 cycles, so
+  // the largest magnitudes are known soon after the last step. The second
+  // read shifts every entry by the bit length of its column.
   assign read_last = read_step == STEP_BITS'(RQ_STEPS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      largest_pending <= '0;
+    end else begin
+      largest_pending <= {largest_pending[DRAIN-1:0], running && issue_grant && row == 3'd7};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    largest_slot <= {largest_slot[DRAIN-1:0], step};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,25 +199,16 @@ module pbr_music_rq #(
         READ_IDLE: begin
           read_step <= '0;
           if (last_grant) begin
-            read_state <= READ_DRAIN;
+            read_state <= READ_COLLECT;
             read_path <= path;
-            wait_count <= 3'(DRAIN - 1);
+            wait_count <= 3'(DRAIN + 1);
           end
         end
-        READ_DRAIN: begin
+        READ_COLLECT: begin
           wait_count <= wait_count - 3'd1;
           if (wait_count == 3'd0) begin
-            read_state <= READ_LARGEST;
+            read_state <= READ_SHIFT;
           end
-        end
-        READ_LARGEST: begin
-          read_step <= read_last ? '0 : read_step + STEP_BITS'(1);
-          if (read_last) begin
-            read_state <= READ_LENGTH;
-          end
-        end
-        READ_LENGTH: begin
-          read_state <= READ_SHIFT;
         end
         READ_SHIFT: begin
           read_step <= read_step + STEP_BITS'(1);
@@ -216,12 +233,13 @@ module pbr_music_rq #(
   assign rows_needed_ok = rows_ready[row[0]] > 4'(rows_needed);
   assign issue_want = running && rows_needed_ok && hold_off == 5'd0;
   assign issue_path = path;
+  assign real_path = first_path + 2'(path);
   assign issue_row = row;
   assign issue_step = step;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      issue_a_select[lane] = 5'((lane + LANES * int'(step)) / 4 % 8);
+      issue_a_select[lane] = 4'((lane + LANES * int'(step)) / 4 % 8);
       issue_b_select[lane] = 4'(8 + (lane + LANES * int'(step)) % 4);
       if (lane + LANES * int'(step) >= 32) begin
         issue_mode[lane] = ACC_HOLD;
@@ -275,7 +293,7 @@ module pbr_music_rq #(
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       work_req[bank] = fetch;
-      work_addr[bank] = fetch ? {path, entry_of({fetch_pair, 1'(bank)}, fetch_column[2:0])} : 8'd0;
+      work_addr[bank] = fetch ? {real_path, entry_of({fetch_pair, 1'(bank)}, fetch_column[2:0])} : 8'd0;
     end
   end
 
@@ -291,38 +309,45 @@ module pbr_music_rq #(
   end
 
   // readout
-  assign read_active = read_state == READ_LARGEST || read_state == READ_SHIFT;
-  assign read_slot = read_step;
+  assign read_active = largest_pending[DRAIN] || read_state == READ_SHIFT;
+  assign read_slot = largest_pending[DRAIN] ? largest_slot[DRAIN] : read_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       largest_valid <= 1'b0;
       shift_valid <= 1'b0;
     end else begin
-      largest_valid <= read_state == READ_LARGEST;
+      largest_valid <= largest_pending[DRAIN];
       shift_valid <= read_state == READ_SHIFT;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_step <= read_step;
+    data_step <= read_slot;
+  end
+
+  // entry 4*i + c of each lane in the slot being read
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      data_entry[lane] = 6'(lane) + 6'(LANES) * 6'(data_step);
+    end
   end
 
   // largest magnitude of each column, as the OR of the magnitudes
   always_comb begin
     slot_bits = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane + LANES * int'(data_step) < 32) begin
-        slot_bits[(lane + LANES * int'(data_step)) % 4] = slot_bits[(lane + LANES * int'(data_step)) % 4]
-                                                          | magnitude(lane_acc_re[lane])
-                                                          | magnitude(lane_acc_im[lane]);
+      if (data_entry[lane] < 6'd32) begin
+        slot_bits[data_entry[lane][1:0]] = slot_bits[data_entry[lane][1:0]]
+                                           | magnitude(lane_acc_re[lane])
+                                           | magnitude(lane_acc_im[lane]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_state == READ_DRAIN) begin
-      column_bits <= '0;
+    if (largest_valid && data_step == '0) begin
+      column_bits <= slot_bits;
     end else if (largest_valid) begin
       column_bits <= column_bits | slot_bits;
     end
@@ -344,9 +369,9 @@ module pbr_music_rq #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       q_data[lane][15:0] <= 16'((54'(signed'(lane_acc_re[lane])) <<< 14)
-                                >>> column_length[(lane + LANES * int'(data_step)) % 4]);
+                                >>> column_length[data_entry[lane][1:0]]);
       q_data[lane][31:16] <= 16'((54'(signed'(lane_acc_im[lane])) <<< 14)
-                                 >>> column_length[(lane + LANES * int'(data_step)) % 4]);
+                                 >>> column_length[data_entry[lane][1:0]]);
     end
     q_step <= data_step;
   end

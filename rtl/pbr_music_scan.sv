@@ -1,30 +1,35 @@
-// MUSIC scan of the four paths and the first-path search.
+// MUSIC scan of the active paths and the first-path search.
 //
 // The 512 sums g[c] of a path (n = 4*t + c) go round the lanes, LANES of
-// them in one slot of eight cycles, each lane with its own phase table for
-// its steering vector. Slots alternate between two accumulators, so a slot's
-// sums are read while the next one runs, and a serializer hands them one a
-// cycle to the power pipeline. It forms D[t], writes D two to a profile word
-// and keeps the first local minimum below the threshold and the first
-// global minimum of every path.
+// them in one slot of eight cycles. The lanes of a slot span at most TABLES
+// points t, so that many phase tables give the steering vectors and each
+// lane picks the one of its point. Slots alternate between two
+// accumulators, so a slot's sums are read while the next one runs, and a
+// serializer hands them one a cycle to the power pipeline. It forms D[t],
+// writes D two to a profile word and keeps the first local minimum below
+// the threshold and the first global minimum of every path.
 module pbr_music_scan #(
   parameter int LANES = pbr_pkg::LANES,
+  parameter int ACTIVE_PATHS = 2,
   parameter int SCAN_SLOTS = (512 + LANES - 1) / LANES,
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1,
+  localparam int LOCAL_BITS = (ACTIVE_PATHS > 1) ? $clog2(ACTIVE_PATHS) : 1,
+  localparam int TABLES = (LANES + 2) / 4 + 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   start,
+  input  logic [1:0]             first_path,
   input  logic [3:0][6:0]        m0,
   input  logic [15:0]            threshold,
   output logic                   done,
 
   // lane steps
   output logic                   issue_valid,
-  output logic [1:0]             issue_path,
+  output logic [LOCAL_BITS-1:0]  issue_path,
   output logic [2:0]             issue_row,
   output logic                   issue_slot,
-  output logic [LANES-1:0][4:0]  issue_a_select,
+  output logic [LANES-1:0][3:0]  issue_a_select,
   output logic [LANES-1:0][1:0]  issue_mode,
   output logic [LANES-1:0][31:0] steer,
 
@@ -53,18 +58,21 @@ module pbr_music_scan #(
 
   // issue
   logic                   running;
-  logic [1:0]             path;
+  logic [LOCAL_BITS-1:0]  path;
+  logic [1:0]             real_path;
   logic [9:0]             base;
   logic [7:0]             slot_count;
   logic [2:0]             row;
   logic                   parity;
   logic                   last_slot;
-  logic [1:0]             next_path;
+  logic [LOCAL_BITS-1:0]  next_path;
   logic [9:0]             next_base;
-  logic [LANES-1:0][10:0] theta;
-  logic [LANES-1:0][10:0] tau;
-  logic [LANES-1:0][15:0] cos_value;
-  logic [LANES-1:0][15:0] sin_value;
+  logic [6:0]             next_m0;
+  logic [TABLES-1:0][10:0] theta;
+  logic [TABLES-1:0][10:0] tau;
+  logic [TABLES-1:0][15:0] cos_value;
+  logic [TABLES-1:0][15:0] sin_value;
+  logic [LANES-1:0][1:0]  table_pick;
 
   // readout and serializer
   logic [READ_DELAY:0]        slot_done;
@@ -149,19 +157,21 @@ module pbr_music_scan #(
         path <= next_path;
         base <= next_base;
         slot_count <= last_slot ? '0 : slot_count + 8'd1;
-        if (last_slot && path == 2'd3) begin
+        if (last_slot && path == LOCAL_BITS'(ACTIVE_PATHS - 1)) begin
           running <= 1'b0;
         end
       end
     end
   end
 
-  assign next_path = last_slot ? path + 2'd1 : path;
+  assign next_path = last_slot ? path + LOCAL_BITS'(1) : path;
   assign next_base = last_slot ? 10'd0 : base + 10'(LANES);
+  assign real_path = first_path + 2'(path);
+  assign next_m0 = start ? m0[first_path] : m0[first_path + 2'(next_path)];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      issue_a_select[lane] = 5'(8 + (lane % 4 + int'(base[1:0])) % 4);
+      issue_a_select[lane] = 4'(8 + (lane % 4 + int'(base[1:0])) % 4);
       if (int'(base) + lane >= 512) begin
         issue_mode[lane] = ACC_HOLD;
       end else if (row == 3'd0) begin
@@ -172,32 +182,45 @@ module pbr_music_scan #(
     end
   end
 
-  // Steering phase i*tau of each lane, one step of tau a cycle, so that
-  // the phase table sees a register at its input.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_steer
-    logic [9:0] next_n;
+  // Table r serves point t = base / 4 + r of the slot, at phase i*tau, one
+  // step of tau a cycle so that the table sees a register at its input.
+  for (genvar r = 0; r < TABLES; r++) begin : g_table
     logic [6:0] next_t;
 
-    assign next_n = (start ? 10'd0 : next_base) + 10'(lane);
-    assign next_t = 7'(next_n >> 2);
+    assign next_t = 7'(((start ? 10'd0 : next_base) >> 2) + 10'(r));
 
     always_ff @(posedge clk) begin
       if (start || (running && row == 3'd7)) begin
-        theta[lane] <= '0;
-        tau[lane] <= {(start ? m0[0] : m0[next_path]), 4'b0000} - 11'd64 + 11'(next_t);
+        theta[r] <= '0;
+        tau[r] <= {next_m0, 4'b0000} - 11'd64 + 11'(next_t);
       end else if (running) begin
-        theta[lane] <= theta[lane] + tau[lane];
+        theta[r] <= theta[r] + tau[r];
       end
     end
 
     pbr_phase_rom u_phase_rom (
       .clk       (clk),
-      .theta     (theta[lane]),
-      .cos_value (cos_value[lane]),
-      .sin_value (sin_value[lane])
+      .theta     (theta[r]),
+      .cos_value (cos_value[r]),
+      .sin_value (sin_value[r])
     );
+  end
 
-    assign steer[lane] = {sin_value[lane], cos_value[lane]};
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      table_pick[lane] <= 2'((int'(base[1:0]) + lane) >> 2);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      steer[lane] = '0;
+      for (int r = 0; r < TABLES; r++) begin
+        if (table_pick[lane] == 2'(r)) begin
+          steer[lane] = {sin_value[r], cos_value[r]};
+        end
+      end
+    end
   end
 
   // readout of a finished slot
@@ -211,7 +234,7 @@ module pbr_music_scan #(
 
   always_ff @(posedge clk) begin
     slot_parity <= {slot_parity[READ_DELAY-1:0], parity};
-    slot_path <= {slot_path[READ_DELAY-1:0], path};
+    slot_path <= {slot_path[READ_DELAY-1:0], real_path};
     slot_base <= {slot_base[READ_DELAY-1:0], base};
   end
 
@@ -229,9 +252,12 @@ module pbr_music_scan #(
     end
   end
 
+  // A unit steering vector and unit columns keep g within 17 bits.
   always_ff @(posedge clk) begin
     if (slot_done[READ_DELAY]) begin
       for (int lane = 0; lane < LANES; lane++) begin
+        assert (signed'(lane_acc_re[lane]) >>> 31 == 0 || signed'(lane_acc_re[lane]) >>> 31 == -1)
+          else $error("%m: g of lane %0d out of range", lane);
         held_re[lane] <= 18'(signed'(lane_acc_re[lane]) >>> 14);
         held_im[lane] <= 18'(signed'(lane_acc_im[lane]) >>> 14);
       end
@@ -343,7 +369,7 @@ module pbr_music_scan #(
       dmin <= '0;
       done <= 1'b0;
     end else begin
-      done <= spectrum_valid && spectrum_t == 7'd127 && spectrum_path == 2'd3;
+      done <= spectrum_valid && spectrum_t == 7'd127 && spectrum_path == first_path + 2'(ACTIVE_PATHS - 1);
       if (spectrum_valid && spectrum_t == 7'd127) begin
         if (found) begin
           t1[spectrum_path] <= found_t;

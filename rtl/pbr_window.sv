@@ -8,9 +8,9 @@
 // A read that waits for its grant only delays the queue, so the sequencer
 // sees a late ready and never a wrong snapshot. The sequencer registers the
 // window words onto its vector and z buses, and the crossbar gives every
-// lane its operand a from the vector bus, the row bus, the low half of the z
-// bus or a scalar, and operand b from the z bus, the row bus, a scalar or the
-// lane's own steering value.
+// lane its operand a from the vector bus, the row bus or a scalar, and
+// operand b from the z bus, the row bus, a scalar or the lane's own steering
+// value.
 module pbr_window #(
   parameter int LANES = pbr_pkg::LANES
 ) (
@@ -45,7 +45,7 @@ module pbr_window #(
   input  logic [LANES-1:0][31:0] steer,
 
   // crossbar selects and lane operands
-  input  logic [LANES-1:0][4:0]  a_select,
+  input  logic [LANES-1:0][3:0]  a_select,
   input  logic [LANES-1:0][3:0]  b_select,
   input  logic [LANES-1:0]       conj_a_in,
   output logic [LANES-1:0][15:0] lane_a_re,
@@ -64,6 +64,7 @@ module pbr_window #(
   logic [1:0]             path;
   logic [8:0]             base;
   logic [79:0]            received;
+  logic [127:0]           received_padded;
   logic [6:0]             channel;
   logic                   channel_received;
   logic                   want;
@@ -89,9 +90,9 @@ module pbr_window #(
   logic                   drop_pending;
 
   // crossbar
-  logic [20:0][31:0]      a_sources;
-  logic [20:0]            a_conj_sources;
-  logic [12:0][37:0]      b_sources;
+  logic [15:0][31:0]      a_sources;
+  logic [15:0]            a_conj_sources;
+  logic [LANES-1:0][15:0][37:0] b_sources;
 
   pbr_clock_gate u_clock_gate (
     .clk     (clk),
@@ -101,7 +102,8 @@ module pbr_window #(
   );
 
   // read requests
-  assign channel_received = received[channel];
+  assign received_padded = {48'd0, received};
+  assign channel_received = received_padded[channel];
   assign credit_used = queue_count + 3'(flight_valid_1) + 3'(flight_valid_2);
   assign want = active && channel < 7'd79 && credit_used < 3'(QUEUE_DEPTH);
   assign taken = want && (!channel_received || tone_grant[path]);
@@ -212,23 +214,34 @@ module pbr_window #(
 
   assign window_words = words;
 
-  // operand sources
+  // Operand a has 13 sources and b has 14, padded with zeros to 16 so that
+  // every select reads a defined entry.
   always_comb begin
+    a_sources = '0;
+    a_conj_sources = '0;
     for (int n = 0; n < 8; n++) begin
       a_sources[n] = x_bus[n];
       a_conj_sources[n] = x_conj[n];
-      a_sources[12 + n] = {z_bus[n][34:19], z_bus[n][15:0]};
-      a_conj_sources[12 + n] = 1'b0;
-      b_sources[n] = z_bus[n];
     end
     for (int n = 0; n < 4; n++) begin
       a_sources[8 + n] = y_bus[n];
-      a_conj_sources[8 + n] = 1'b0;
-      b_sources[8 + n] = {{3{y_bus[n][31]}}, y_bus[n][31:16], {3{y_bus[n][15]}}, y_bus[n][15:0]};
     end
-    a_sources[20] = scalar_a;
-    a_conj_sources[20] = 1'b0;
-    b_sources[12] = scalar_b;
+    a_sources[12] = scalar_a;
+  end
+
+  always_comb begin
+    b_sources = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int n = 0; n < 8; n++) begin
+        b_sources[lane][n] = z_bus[n];
+      end
+      for (int n = 0; n < 4; n++) begin
+        b_sources[lane][8 + n] = {{3{y_bus[n][31]}}, y_bus[n][31:16], {3{y_bus[n][15]}}, y_bus[n][15:0]};
+      end
+      b_sources[lane][12] = scalar_b;
+      b_sources[lane][13] = {{3{steer[lane][31]}}, steer[lane][31:16],
+                             {3{steer[lane][15]}}, steer[lane][15:0]};
+    end
   end
 
   // per-lane selection
@@ -237,13 +250,8 @@ module pbr_window #(
       lane_a_re[lane] = a_sources[a_select[lane]][15:0];
       lane_a_im[lane] = a_sources[a_select[lane]][31:16];
       lane_conj_a[lane] = conj_a_in[lane] ^ a_conj_sources[a_select[lane]];
-      if (b_select[lane] == 4'd13) begin
-        lane_b_re[lane] = {{3{steer[lane][15]}}, steer[lane][15:0]};
-        lane_b_im[lane] = {{3{steer[lane][31]}}, steer[lane][31:16]};
-      end else begin
-        lane_b_re[lane] = b_sources[b_select[lane]][18:0];
-        lane_b_im[lane] = b_sources[b_select[lane]][37:19];
-      end
+      lane_b_re[lane] = b_sources[lane][b_select[lane]][18:0];
+      lane_b_im[lane] = b_sources[lane][b_select[lane]][37:19];
     end
   end
 
