@@ -252,3 +252,37 @@ targets.
      - low
      - The checker has its own copy.
      - ``workload`` (rejects during processing)
+
+Later changes of the architecture
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - A1. The first sequencer ran the subspace rounds of all four paths
+       together, for the cycle budget at seven and eight lanes. It took four
+       column chains and a Q store for four paths, about 25,000 cells, and
+       the L was 62.6% full against 56% +- 4.
+     - high
+     - Two paths at a time, as the plan has it, selected by ``ACTIVE_PATHS``.
+       With two lanes the procedure takes 32,034 cycles, 0.88 of the budget.
+     - run 005; ``workload``
+   * - A2. The checker's slope test needs four multiplier stages after the
+       rotated product, so the verdict cannot come in cycle 7 as planned.
+     - medium
+     - Verdict in cycle 10, ``rej_valid`` in cycle 11 (within 12), pops at
+       least 11 cycles apart, so writes still come before the next tone's
+       reads.
+     - intake unit bench; ``backpressure``
+   * - A3. Every lane count gives more than the planned 90,000 cells: a lane
+       is about 9,200 cells, while the checker, intake and sequencer are
+       larger than planned.
+     - medium
+     - LANES is 2, the count nearest the plan (106,165 placed cells). The
+       miss is reported in the README.
+     - runs 001 and 005

@@ -41,7 +41,7 @@ Survivors of the draw over all modules, with what each shows:
      - corners of the sequencer that the model's cases do not reach
 
 Each survivor gets a better test; none is removed by changing the design.
-The miss stands in the pending list as ``foreshore_pbr:mutants:all``.
+The miss stood in the pending list as ``foreshore_pbr:mutants:all`` until run 005.
 
 Two weaknesses came out of the bench's runs in the simulator's four-state
 mode. Unwritten tone-bank words are X, and the window multiplies them by zero

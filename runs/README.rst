@@ -44,7 +44,7 @@ routing.
      - 1.57
      - 64.9%
    * - 003 (7 mm2 outline)
-     - this commit
+     - f0c42b0
      - placement
      - +0.053
      - 0
@@ -55,5 +55,18 @@ routing.
      - 1.57
      - 62.6%
 
+   * - 005 (two active paths)
+     - 0d87780
+     - placement
+     - +0.205
+     - 0
+     - not measured
+     - 0
+     - not routed
+     - 106,165
+     - 1.30
+     - 58.8%
+
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
-``003_outline.rst``.
+``003_outline.rst``, ``004_bench_mutants.rst``,
+``005_two_path_sequencer.rst``.
