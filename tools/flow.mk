@@ -16,3 +16,7 @@ DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen $(PINNED) openroad -no_splash -gui -exit
 
 # sign-off
 SIGNOFF = signoff
+
+# summary lines of the tools' own logs
+SYNTH_SUMMARY = grep -h "FLOW-040"
+ROUTE_HOTSPOT = grep -h "GRT-9011"
