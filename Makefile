@@ -43,7 +43,7 @@ $(NETLIST): $(SOURCES) $(FUNC_SDC) tools/synth.tcl $(VIEWS)/stamp
 	@mkdir -p $(SYNTH)
 	env SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC="$(FUNC_SDC)" SYNTH_OUT=$(SYNTH) MACRO_VIEWS=$(VIEWS) THREADS=$(THREADS) \
 		$(SYNTHESIZE) tools/synth.tcl > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(SYNTH)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH)/synth.log
 
 # place and route, stage by stage
 LAYOUT_COMMON = flow/open.tcl flow/settings.tcl $(FUNC_SDC) $(VIEWS)/stamp
@@ -80,7 +80,7 @@ routability: $(REPORTS)/place_congestion.rpt
 $(REPORTS)/place_congestion.rpt: $(PLACED).odb flow/route_estimate.tcl
 	$(call stage,flow/route_estimate.tcl,$<,$(LAYOUT)/route_estimate.odb)
 	grep -h -A9 "Final congestion report" $(LAYOUT)/route_estimate.log
-	grep -h "GRT-9011" $(LAYOUT)/route_estimate.log || true
+	$(ROUTE_HOTSPOT) $(LAYOUT)/route_estimate.log || true
 
 # pictures of the placement and of its routing demand
 picture: $(REPORTS)/placed.png
