@@ -53,3 +53,20 @@ with coverage at 3 of 3 items. The four survivors are a column chain's
 magnitude bit, the R*Q ``rows_needed[1]``, a lane's ``mode_s2`` reset and a
 lane clock-gate enable that no output can show. They remain work for the
 bench. No open item is left in the pending list.
+
+Excerpt of the sign-off command's output in the CI run on commit 506a590 (``make ci`` on a clean clone, 7 min 18 s):
+
+::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        17 of 17 items passed, 28 s
+    PASS  coverage     3 of 3 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 280 s
+    figures: bench_lanes=2 bench_traffic_start_ns=64788 bench_traffic_end_ns=1.3827e+06 bench_procedure_cycles=32034
+    SIGNOFF PARTIAL foreshore_pbr (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    PASS  constrained  19 of 19 items passed, 78 s
+    PASS  exceptions   3 of 3 items passed, 78 s
+    PASS  sdc          24 of 24 items passed, 79 s
+    PASS  placement    2 of 2 items passed, 90 s
+    figures: timed_endpoints=1.0519e+05 exceptions=18 excepted_endpoints=17064 max_delays_ns=10
+    SIGNOFF PARTIAL foreshore_pbr (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
