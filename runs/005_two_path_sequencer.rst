@@ -70,3 +70,10 @@ Excerpt of the sign-off command's output in the CI run on commit 506a590 (``make
     PASS  placement    2 of 2 items passed, 90 s
     figures: timed_endpoints=1.0519e+05 exceptions=18 excepted_endpoints=17064 max_delays_ns=10
     SIGNOFF PARTIAL foreshore_pbr (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
+
+The simulator's four-state runs of ``hop_order`` and ``workload`` now pass on
+this commit (the reworked window selects zero for unreceived words, so no X
+reaches the lanes), which closes the first weakness of run 004. The second
+stays open: from a random start state (``reset_all`` with a two-state random
+start of the design), the IFFT's assertion that the next path's last stage
+waits for the peak search fires before the engine reset has acted.
