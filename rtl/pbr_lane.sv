@@ -2,9 +2,9 @@
 //
 // Each cycle the lane takes a 16-bit operand a and a 19-bit operand b, either
 // of them conjugated, and forms a*b over three stages: the four real products
-// split into a low and a high part of b, their sums, and the complex
-// combination. Operand b is 19 bits wide so that it holds the signed 18-bit z
-// and d as well as the unsigned 18-bit reciprocal r. The product can be added
+// split into three parts of b, their sums, and the complex combination.
+// Operand b is 19 bits wide so that it holds the signed 18-bit z and d as
+// well as the unsigned 18-bit reciprocal r. The product can be added
 // into one of SLOTS accumulators of 40 bits, wide enough for 72 covariance
 // products of 2^31, whose adder is split into two 20-bit halves.
 module pbr_lane #(
@@ -51,14 +51,18 @@ module pbr_lane #(
   logic [SLOT_BITS-1:0] slot_s0;
 
   // partial product stage
-  logic signed [26:0]   rr_low;
-  logic signed [24:0]   rr_high;
-  logic signed [26:0]   ii_low;
-  logic signed [24:0]   ii_high;
-  logic signed [26:0]   ri_low;
-  logic signed [24:0]   ri_high;
-  logic signed [26:0]   ir_low;
-  logic signed [24:0]   ir_high;
+  logic signed [21:0]   rr_low;
+  logic signed [21:0]   rr_middle;
+  logic signed [22:0]   rr_high;
+  logic signed [21:0]   ii_low;
+  logic signed [21:0]   ii_middle;
+  logic signed [22:0]   ii_high;
+  logic signed [21:0]   ri_low;
+  logic signed [21:0]   ri_middle;
+  logic signed [22:0]   ri_high;
+  logic signed [21:0]   ir_low;
+  logic signed [21:0]   ir_middle;
+  logic signed [22:0]   ir_high;
   logic                 conj_a_s1;
   logic                 conj_b_s1;
   logic [1:0]           mode_s1;
@@ -69,8 +73,9 @@ module pbr_lane #(
   logic signed [34:0]   ii;
   logic signed [34:0]   ri;
   logic signed [34:0]   ir;
-  logic                 conj_a_s2;
-  logic                 conj_b_s2;
+  logic                 negate_ii;
+  logic                 negate_ri;
+  logic                 negate_ir;
   logic [1:0]           mode_s2;
   logic [SLOT_BITS-1:0] slot_s2;
 
@@ -118,46 +123,46 @@ module pbr_lane #(
     slot_s0 <= acc_slot;
   end
 
-  // partial products of the low 10 and high 9 bits of b
+  // partial products of the low, middle and high six or seven bits of b
   always_ff @(posedge gclk) begin
-    rr_low <= a_re_q * signed'({1'b0, b_re_q[9:0]});
-    rr_high <= a_re_q * signed'(b_re_q[18:10]);
-    ii_low <= a_im_q * signed'({1'b0, b_im_q[9:0]});
-    ii_high <= a_im_q * signed'(b_im_q[18:10]);
-    ri_low <= a_re_q * signed'({1'b0, b_im_q[9:0]});
-    ri_high <= a_re_q * signed'(b_im_q[18:10]);
-    ir_low <= a_im_q * signed'({1'b0, b_re_q[9:0]});
-    ir_high <= a_im_q * signed'(b_re_q[18:10]);
+    rr_low <= a_re_q * signed'({1'b0, b_re_q[5:0]});
+    rr_middle <= a_re_q * signed'({1'b0, b_re_q[11:6]});
+    rr_high <= a_re_q * signed'(b_re_q[18:12]);
+    ii_low <= a_im_q * signed'({1'b0, b_im_q[5:0]});
+    ii_middle <= a_im_q * signed'({1'b0, b_im_q[11:6]});
+    ii_high <= a_im_q * signed'(b_im_q[18:12]);
+    ri_low <= a_re_q * signed'({1'b0, b_im_q[5:0]});
+    ri_middle <= a_re_q * signed'({1'b0, b_im_q[11:6]});
+    ri_high <= a_re_q * signed'(b_im_q[18:12]);
+    ir_low <= a_im_q * signed'({1'b0, b_re_q[5:0]});
+    ir_middle <= a_im_q * signed'({1'b0, b_re_q[11:6]});
+    ir_high <= a_im_q * signed'(b_re_q[18:12]);
     conj_a_s1 <= conj_a_q;
     conj_b_s1 <= conj_b_q;
     slot_s1 <= slot_s0;
   end
 
-  // real products
+  // Conjugation only flips signs of the real products. We invert a term
+  // here and add its carry in the next stage, rather than negate an operand,
+  // which would overflow at -2^15, and the flags meet the end of the adders.
   always_ff @(posedge gclk) begin
-    rr <= (35'(rr_high) <<< 10) + 35'(rr_low);
-    ii <= (35'(ii_high) <<< 10) + 35'(ii_low);
-    ri <= (35'(ri_high) <<< 10) + 35'(ri_low);
-    ir <= (35'(ir_high) <<< 10) + 35'(ir_low);
-    conj_a_s2 <= conj_a_s1;
-    conj_b_s2 <= conj_b_s1;
+    rr <= (35'(rr_high) <<< 12) + (35'(rr_middle) <<< 6) + 35'(rr_low);
+    ii <= ((35'(ii_high) <<< 12) + (35'(ii_middle) <<< 6) + 35'(ii_low))
+          ^ {35{conj_a_s1 == conj_b_s1}};
+    ri <= ((35'(ri_high) <<< 12) + (35'(ri_middle) <<< 6) + 35'(ri_low))
+          ^ {35{conj_b_s1}};
+    ir <= ((35'(ir_high) <<< 12) + (35'(ir_middle) <<< 6) + 35'(ir_low))
+          ^ {35{conj_a_s1}};
+    negate_ii <= conj_a_s1 == conj_b_s1;
+    negate_ri <= conj_b_s1;
+    negate_ir <= conj_a_s1;
     slot_s2 <= slot_s1;
   end
 
-  // Conjugation only flips the signs of the cross terms, so we apply it
-  // here rather than negating an operand, which would overflow at -2^15.
+  // complex product
   always_ff @(posedge gclk) begin
-    if (conj_a_s2 ^ conj_b_s2) begin
-      product_re <= 36'(rr) + 36'(ii);
-    end else begin
-      product_re <= 36'(rr) - 36'(ii);
-    end
-    case ({conj_a_s2, conj_b_s2})
-      2'b00: product_im <= 36'(ri) + 36'(ir);
-      2'b01: product_im <= 36'(ir) - 36'(ri);
-      2'b10: product_im <= 36'(ri) - 36'(ir);
-      default: product_im <= -(36'(ri) + 36'(ir));
-    endcase
+    product_re <= 36'(rr) + 36'(ii) + 36'(negate_ii);
+    product_im <= 36'(ri) + 36'(ir) + 36'({1'b0, negate_ri} + {1'b0, negate_ir});
     slot_s3 <= slot_s2;
   end
 

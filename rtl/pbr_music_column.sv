@@ -3,7 +3,7 @@
 // For each round the chain asks for the path's R*Q, then takes the four
 // normalized columns of Z in turn. The head of the chain projects a column
 // off every earlier new column with a dot product and an update and
-// normalizes it again; the tail forms its energy, square root and
+// normalizes it again, and the tail forms its energy, square root and
 // reciprocal and scales it to unit length. Head and tail work on different
 // columns in two z registers, so the next column's early projections run
 // while the tail waits for its square root. All vector steps run on the
@@ -90,6 +90,8 @@ module pbr_music_column #(
   logic [1:0]  tail_column;
   logic [2:0]  completed;
   logic        last_group;
+  logic        norm_done;
+  logic        handover;
 
   // step selection
   logic        head_wants;
@@ -123,11 +125,21 @@ module pbr_music_column #(
   logic [17:0] reciprocal;
   logic [17:0] r;
 
+  logic               held_valid;
+  logic               held_energy;
+  logic               held_last;
+  logic signed [38:0] held_re;
+  logic signed [38:0] held_im;
+
   function automatic logic [18:0] abs19(input logic [18:0] value);
     abs19 = value[18] ? -value : value;
   endfunction
 
   assign last_group = result_group == GROUP_BITS'(GROUPS - 1);
+  assign norm_done = head_state == HEAD_NORM_WAIT && result_valid && result_code == OP_NORM && last_group;
+
+  // The tail takes the head's column as soon as both are done with theirs.
+  assign handover = tail_state == TAIL_IDLE && (head_state == HEAD_HANDOVER || norm_done);
   assign head_bank = head_column[0];
   assign tail_bank = tail_column[0];
 
@@ -154,7 +166,13 @@ module pbr_music_column #(
         end
         HEAD_LOAD: begin
           earlier <= '0;
-          head_state <= HEAD_NEXT;
+          if (head_column == 2'd0) begin
+            head_state <= HEAD_PREPARE;
+          end else if (completed != 3'd0) begin
+            head_state <= HEAD_DOT;
+          end else begin
+            head_state <= HEAD_NEXT;
+          end
         end
         HEAD_NEXT: begin
           if (earlier == head_column) begin
@@ -169,7 +187,7 @@ module pbr_music_column #(
           end
         end
         HEAD_DOT_WAIT: begin
-          if (sum_valid && !sum_energy && sum_last) begin
+          if (held_valid && !held_energy && held_last) begin
             head_state <= HEAD_UPDATE;
           end
         end
@@ -180,8 +198,14 @@ module pbr_music_column #(
         end
         HEAD_UPDATE_WAIT: begin
           if (result_valid && result_code == OP_UPDATE && last_group) begin
-            head_state <= HEAD_NEXT;
             earlier <= earlier + 2'd1;
+            if (earlier + 2'd1 == head_column) begin
+              head_state <= HEAD_PREPARE;
+            end else if (completed > 3'(earlier + 2'd1)) begin
+              head_state <= HEAD_DOT;
+            end else begin
+              head_state <= HEAD_NEXT;
+            end
           end
         end
         HEAD_PREPARE: begin
@@ -192,15 +216,12 @@ module pbr_music_column #(
             head_state <= HEAD_NORM_WAIT;
           end
         end
-        HEAD_NORM_WAIT: begin
-          if (result_valid && result_code == OP_NORM && last_group) begin
-            head_state <= HEAD_HANDOVER;
-          end
-        end
-        HEAD_HANDOVER: begin
-          if (tail_state == TAIL_IDLE) begin
+        HEAD_NORM_WAIT, HEAD_HANDOVER: begin
+          if (handover) begin
             head_column <= head_column + 2'd1;
             head_state <= (head_column == 2'd3) ? HEAD_ROUND_END : HEAD_LOAD;
+          end else if (norm_done) begin
+            head_state <= HEAD_HANDOVER;
           end
         end
         default: begin
@@ -229,7 +250,7 @@ module pbr_music_column #(
       end
       case (tail_state)
         TAIL_IDLE: begin
-          if (head_state == HEAD_HANDOVER) begin
+          if (handover) begin
             tail_state <= TAIL_ENERGY;
             tail_column <= head_column;
           end
@@ -240,7 +261,7 @@ module pbr_music_column #(
           end
         end
         TAIL_ENERGY_WAIT: begin
-          if (sum_valid && sum_energy && sum_last) begin
+          if (held_valid && held_energy && held_last) begin
             tail_state <= TAIL_ROOT;
           end
         end
@@ -272,7 +293,7 @@ module pbr_music_column #(
   assign finished = head_state == HEAD_DONE;
   assign rq_request = head_state == HEAD_PRODUCT;
   assign column_select = head_column;
-  assign root_start = tail_state == TAIL_ENERGY_WAIT && sum_valid && sum_energy && sum_last;
+  assign root_start = tail_state == TAIL_ENERGY_WAIT && held_valid && held_energy && held_last;
   assign recip_start = tail_state == TAIL_ROOT && root_done;
 
   // The tail goes first, and a step keeps its side for all of its groups.
@@ -307,20 +328,39 @@ module pbr_music_column #(
     end
   end
 
+  // Lane sums are registered here first, since the sum bus reaches every
+  // chain and the 40-bit accumulate would not fit behind it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      held_energy <= sum_energy;
+      held_last <= sum_last;
+      held_re <= sum_re;
+      held_im <= sum_im;
+    end
+  end
+
   // lane sums of the dot product and the energy
-  assign next_dot_re = dot_re + 40'(sum_re);
-  assign next_dot_im = dot_im + 40'(sum_im);
-  assign next_energy = energy + 40'(sum_re);
+  assign next_dot_re = dot_re + 40'(held_re);
+  assign next_dot_im = dot_im + 40'(held_im);
+  assign next_energy = energy + 40'(held_re);
 
   always_ff @(posedge clk) begin
     if (head_state == HEAD_DOT) begin
       dot_re <= '0;
       dot_im <= '0;
-    end else if (sum_valid && !sum_energy) begin
+    end else if (held_valid && !held_energy) begin
       dot_re <= next_dot_re;
       dot_im <= next_dot_im;
     end
-    if (head_state == HEAD_DOT_WAIT && sum_valid && !sum_energy && sum_last) begin
+    if (head_state == HEAD_DOT_WAIT && held_valid && !held_energy && held_last) begin
       assert (next_dot_re >>> 32 == 0 || next_dot_re >>> 32 == -1)
         else $error("%m: projection out of range");
       d_re <= 19'(next_dot_re >>> 14);
@@ -328,7 +368,7 @@ module pbr_music_column #(
     end
     if (tail_state == TAIL_ENERGY) begin
       energy <= '0;
-    end else if (sum_valid && sum_energy) begin
+    end else if (held_valid && held_energy) begin
       energy <= next_energy;
     end
   end

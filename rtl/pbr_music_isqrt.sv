@@ -12,34 +12,35 @@ module pbr_music_isqrt (
   logic [35:0] operand;
   logic [19:0] remainder;
   logic [17:0] partial;
-  logic [19:0] partial_triple;
+  logic [20:0] triple_plus_one;
   logic [23:0] trial;
-  logic [23:0] test_one;
-  logic [23:0] test_two;
-  logic [23:0] test_three;
+  logic [23:0] cost_one;
+  logic [23:0] cost_two;
+  logic [23:0] cost_three;
   logic [1:0]  digit;
-  logic [23:0] take;
+  logic [19:0] rest;
 
-  // Candidate digit q costs q*(8*root + q), so we keep 3*root beside root
-  // to form the cost of q = 3 without a multiply.
+  // Digit q costs q*(8*root + q): 8*root + 1, 16*root + 4 and 24*root + 9,
+  // the last kept as 8*(3*root + 1) + 1 so that no cost needs an adder. The
+  // three compares run side by side and the largest digit that fits wins.
   assign trial = {remainder, operand[35:32]};
-  assign test_one = 24'({partial, 3'b001});
-  assign test_two = 24'({partial, 4'b0100});
-  assign test_three = {1'b0, partial_triple, 3'b000} + 24'd9;
+  assign cost_one = 24'({partial, 3'b001});
+  assign cost_two = 24'({partial, 4'b0100});
+  assign cost_three = 24'({triple_plus_one, 3'b001});
 
   always_comb begin
-    if (trial >= test_three) begin
+    if (trial >= cost_three) begin
       digit = 2'd3;
-      take = test_three;
-    end else if (trial >= test_two) begin
+      rest = 20'(trial - cost_three);
+    end else if (trial >= cost_two) begin
       digit = 2'd2;
-      take = test_two;
-    end else if (trial >= test_one) begin
+      rest = 20'(trial - cost_two);
+    end else if (trial >= cost_one) begin
       digit = 2'd1;
-      take = test_one;
+      rest = 20'(trial - cost_one);
     end else begin
       digit = 2'd0;
-      take = 24'd0;
+      rest = trial[19:0];
     end
   end
 
@@ -57,17 +58,18 @@ module pbr_music_isqrt (
     end
   end
 
+  // 3*(4*root + q) + 1 = 4*(3*root + 1) + 3*q - 3
   always_ff @(posedge clk) begin
     if (start) begin
       operand <= {3'b000, value};
       remainder <= '0;
       partial <= '0;
-      partial_triple <= '0;
+      triple_plus_one <= 21'd1;
     end else if (steps_left != 4'd0) begin
       operand <= {operand[31:0], 4'b0000};
-      remainder <= 20'(trial - take);
+      remainder <= rest;
       partial <= {partial[15:0], digit};
-      partial_triple <= {partial_triple[17:0], 2'b00} + 20'(2'd3 * digit);
+      triple_plus_one <= {triple_plus_one[18:0], 2'b00} + 21'(2'd3 * digit) - 21'd3;
     end
   end
 

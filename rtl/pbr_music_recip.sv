@@ -10,30 +10,31 @@ module pbr_music_recip (
 
   logic [3:0]  steps_left;
   logic [16:0] single;
+  logic [17:0] double;
   logic [18:0] triple;
   logic [16:0] remainder;
   logic [19:0] trial;
   logic [1:0]  digit;
-  logic [19:0] take;
+  logic [16:0] rest;
   logic        divisor_zero;
 
   // The norm of a normalized column is at least 2^13, so the quotient has
-  // 18 bits and the division starts from 2^30 >> 18 = 2^12.
+  // 18 bits and the division starts from 2^30 >> 18 = 2^12. The three trial
+  // differences run side by side.
   assign trial = {1'b0, remainder, 2'b00};
-
   always_comb begin
     if (trial >= 20'(triple)) begin
       digit = 2'd3;
-      take = 20'(triple);
-    end else if (trial >= {2'b00, single, 1'b0}) begin
+      rest = 17'(trial - 20'(triple));
+    end else if (trial >= 20'(double)) begin
       digit = 2'd2;
-      take = {2'b00, single, 1'b0};
+      rest = 17'(trial - 20'(double));
     end else if (trial >= 20'(single)) begin
       digit = 2'd1;
-      take = 20'(single);
+      rest = 17'(trial - 20'(single));
     end else begin
       digit = 2'd0;
-      take = 20'd0;
+      rest = trial[16:0];
     end
   end
 
@@ -54,12 +55,13 @@ module pbr_music_recip (
   always_ff @(posedge clk) begin
     if (start) begin
       single <= divisor;
+      double <= {divisor, 1'b0};
       triple <= 19'(divisor) + {1'b0, divisor, 1'b0};
       remainder <= 17'd4096;
       quotient <= '0;
       divisor_zero <= divisor == 17'd0;
     end else if (steps_left != 4'd0) begin
-      remainder <= 17'(trial - take);
+      remainder <= rest;
       if (divisor_zero) begin
         quotient <= '0;
       end else begin

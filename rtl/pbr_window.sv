@@ -3,7 +3,7 @@
 // A stream reads channels 0 to 78 of one slot in order, one request a cycle
 // while a four-word queue has room, and puts 0 in place of a channel that
 // was not received without reading it. The window holds the last eight words
-// with their received bits; it is ready when it holds the eight words of the
+// with their received bits. It is ready when it holds the eight words of the
 // current snapshot and moves on by one word when the sequencer advances it.
 // A read that waits for its grant only delays the queue, so the sequencer
 // sees a late ready and never a wrong snapshot. The sequencer registers the
