@@ -31,33 +31,37 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Port budgets count from the mean clock arrival at the registers, which is the clock itself before the tree.
 source /opt/signoff/sdc.tcl
+set at_clock [dict create]
+foreach clock {eng_clk hclk mdm_clk} {
+    dict set at_clock $clock [at_mean_arrival $clock]
+}
 
 # functional ports at 40% of the shift period
 set shift_delay 16.0
 set tone_in [get_ports {tone_valid tone_data[*]}]
-set_input_delay {*}[at_mean_arrival mdm_clk] -max $shift_delay $tone_in
-set_input_delay {*}[at_mean_arrival mdm_clk] -min 0.0 $tone_in
-set_output_delay {*}[at_mean_arrival mdm_clk] -max $shift_delay [get_ports tone_ready]
-set_output_delay {*}[at_mean_arrival mdm_clk] -min 0.0 [get_ports tone_ready]
+set_input_delay {*}[dict get $at_clock mdm_clk] -max $shift_delay $tone_in
+set_input_delay {*}[dict get $at_clock mdm_clk] -min 0.0 $tone_in
+set_output_delay {*}[dict get $at_clock mdm_clk] -max $shift_delay [get_ports tone_ready]
+set_output_delay {*}[dict get $at_clock mdm_clk] -min 0.0 [get_ports tone_ready]
 set ahb_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_out [get_ports {hreadyout hrdata[*] hresp irq}]
-set_input_delay {*}[at_mean_arrival hclk] -max $shift_delay $ahb_in
-set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_in
-set_output_delay {*}[at_mean_arrival hclk] -max $shift_delay $ahb_out
-set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_out
+set_input_delay {*}[dict get $at_clock hclk] -max $shift_delay $ahb_in
+set_input_delay {*}[dict get $at_clock hclk] -min 0.0 $ahb_in
+set_output_delay {*}[dict get $at_clock hclk] -max $shift_delay $ahb_out
+set_output_delay {*}[dict get $at_clock hclk] -min 0.0 $ahb_out
 set result_out [get_ports {res_valid res_data[*] rej_valid rej_path[*] rej_channel[*]}]
-set_input_delay {*}[at_mean_arrival eng_clk] -max $shift_delay [get_ports res_ready]
-set_input_delay {*}[at_mean_arrival eng_clk] -min 0.0 [get_ports res_ready]
-set_output_delay {*}[at_mean_arrival eng_clk] -max $shift_delay $result_out
-set_output_delay {*}[at_mean_arrival eng_clk] -min 0.0 $result_out
+set_input_delay {*}[dict get $at_clock eng_clk] -max $shift_delay [get_ports res_ready]
+set_input_delay {*}[dict get $at_clock eng_clk] -min 0.0 [get_ports res_ready]
+set_output_delay {*}[dict get $at_clock eng_clk] -max $shift_delay $result_out
+set_output_delay {*}[dict get $at_clock eng_clk] -min 0.0 $result_out
 
 # scan chains: six on eng_clk, one on hclk, one on mdm_clk
 set scan_clocks {eng_clk eng_clk eng_clk eng_clk eng_clk eng_clk hclk mdm_clk}
 for {set chain 0} {$chain < 8} {incr chain} {
     set clock [lindex $scan_clocks $chain]
     set delay [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_input_delay {*}[at_mean_arrival $clock] -max $delay [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $clock] -max $delay [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}[dict get $at_clock $clock] -max $delay [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}[dict get $at_clock $clock] -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}[dict get $at_clock $clock] -max $delay [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}[dict get $at_clock $clock] -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
