@@ -20,3 +20,4 @@ SIGNOFF = signoff
 # summary lines of the tools' own logs
 SYNTH_SUMMARY = grep -h "FLOW-040"
 ROUTE_HOTSPOT = grep -h "GRT-9011"
+ROUTE_SUMMARY = grep -h "DRT-0198\|DRT-9910\|DRT-9916\|DRT-9951"
