@@ -13,20 +13,24 @@ LAYOUT = $(BUILD)/layout
 REPORTS = $(BUILD)/reports
 NETLIST = $(SYNTH)/$(TOP).v
 PLACED = $(LAYOUT)/6_detail_place
+ROUTED = $(LAYOUT)/9_route
+FINAL = $(LAYOUT)/final
+PYTHON_EXE ?= python3
 
 export FLOW_HOME PDK_ROOT
 LAYOUT_ENV = MACRO_VIEWS=$(VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(REPORTS) FLOW_SDC="$(FUNC_SDC)"
 
-# One layout stage: $(call stage,script,input,output)
+# One layout stage: $(call stage,script,input,output[,more environment])
 define stage
 	@mkdir -p $(LAYOUT) $(REPORTS)
-	env $(LAYOUT_ENV) STAGE_IN=$2 STAGE_OUT=$3 $(PLACE_AND_ROUTE) $1 > $(basename $3).log 2>&1 \
+	env $(LAYOUT_ENV) $4 STAGE_IN=$2 STAGE_OUT=$3 $(PLACE_AND_ROUTE) $1 > $(basename $3).log 2>&1 \
 		|| { tail -20 $(basename $3).log; exit 1; }
 endef
 
 readme-picture: doc/images/placed.png
 
 .PHONY: model-check readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
+	clock-tree global-route route final gds \
 	picture power-sources early floorplan-check floorplan-check-bad ci clean-flow
 
 all: place routability picture floorplan-check
@@ -74,6 +78,34 @@ place: $(PLACED).odb
 $(PLACED).odb: $(LAYOUT)/5_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
 	$(call stage,flow/detail_place.tcl,$<,$@)
 	cat $(REPORTS)/place_slack.rpt
+
+# clock trees, and the SDC read again with them built
+clock-tree: $(LAYOUT)/7_clock_tree.odb
+$(LAYOUT)/7_clock_tree.odb: $(PLACED).odb flow/clock_tree.tcl $(LAYOUT_COMMON)
+	$(call stage,flow/clock_tree.tcl,$<,$@)
+	cat $(REPORTS)/cts_slack.rpt
+
+global-route: $(LAYOUT)/8_global_route.odb
+$(LAYOUT)/8_global_route.odb: $(LAYOUT)/7_clock_tree.odb flow/global_route.tcl $(LAYOUT_COMMON)
+	$(call stage,flow/global_route.tcl,$<,$@,CLOCK_TREE_BUILT=1)
+	grep -h -A9 "Final congestion report" $(basename $@).log
+	cat $(REPORTS)/groute_slack.rpt
+
+route: $(ROUTED).odb
+$(ROUTED).odb: $(LAYOUT)/8_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON)
+	$(call stage,flow/detail_route.tcl,$<,$@,CLOCK_TREE_BUILT=1)
+	$(ROUTE_SUMMARY) $(basename $@).log
+
+# the routed netlist, extracted timing and final reports; the routed DEF is the sign-off's layout
+final: $(FINAL).v
+$(FINAL).v: $(ROUTED).odb flow/finish.tcl $(LAYOUT_COMMON)
+	cp $(ROUTED).def $(FINAL).def
+	$(call stage,flow/finish.tcl,$<,$@,CLOCK_TREE_BUILT=1)
+	cat $(REPORTS)/final_slack.rpt
+
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).v flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --views $(VIEWS) --out $@
 
 # routability of the placement, from a global route that is not kept
 routability: $(REPORTS)/place_congestion.rpt

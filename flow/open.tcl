@@ -5,10 +5,14 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set views $::env(MACRO_VIEWS)
 set_thread_count $::env(THREADS)
 
-# Placement is timed at the slow corner alone.
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# Setup is repaired at the slow corner and hold at both; the SRAMs have a typical view in each.
+define_corners slow fast
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach lib [lsort [glob $views/*.lib]] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
 }
 
 if {[string match *.odb $::env(STAGE_IN)]} {
@@ -23,8 +27,13 @@ if {[string match *.odb $::env(STAGE_IN)]} {
     link_design foreshore_pbr
 }
 
+# Once the tree stands, the SDC is read with it built, so that port budgets count from the mean arrival.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
 }
 
 # Wires take the platform's per-layer values, which are nominal; maximum RC comes with extraction at sign-off.

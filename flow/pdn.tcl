@@ -52,7 +52,7 @@ set tech [[ord::get_db] getTech]
 set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
 set half [expr {round($strap_width * $dbu / 2)}]
-# other nets' met3 is kept at the layer's spacing and a fifth of a micron more
+# other met3 is kept at the layer's spacing and a fifth of a micron more
 set keep [expr {[$met3 getSpacing] + round(0.2 * $dbu)}]
 
 # Supply shapes by layer, to find the channel's met4 straps and to keep clear of other met3 straps.
@@ -72,7 +72,8 @@ proc supply_boxes {layer} {
 set straps4 [supply_boxes $met4]
 set straps3 [supply_boxes $met3]
 
-# A via of met3 and met4 over the crossing of two straps, made once.
+# A via of met3 and met4 over the crossing of two straps, made once. Two columns keep its met3 pad on a
+# ring 0.48 um from the SRAM's obstruction beyond the window, over met3's spacing of 0.3 um.
 set via [$block findVia sram_strap_via]
 if {$via eq "NULL"} {
     set via [odb::dbVia_create $block sram_strap_via]
@@ -86,22 +87,22 @@ if {$via eq "NULL"} {
     $params setXCutSpacing 200
     $params setYCutSpacing 200
     $params setNumCutRows 3
-    $params setNumCutCols 3
-    $params setXBottomEnclosure 300
-    $params setYBottomEnclosure 300
-    $params setXTopEnclosure 300
-    $params setYTopEnclosure 300
+    $params setNumCutCols 2
+    $params setXBottomEnclosure 90
+    $params setYBottomEnclosure 90
+    $params setXTopEnclosure 65
+    $params setYTopEnclosure 65
     $via setViaParams $params
     $via setViaGenerateRule $rule
 }
 
-# Each window takes the first of its two nets that finds a met4 strap in reach with no other net's met3
-# in the way; every SRAM must end with straps of both nets.
+# Each window takes the first of its two nets that finds a met4 strap in reach with no met3 in the way.
+# The strap ends at the middle of the ring, inside the window; every SRAM must end with straps of both nets.
 proc try_window {side net ring0 ring1 y0 y1 box width height flip_x flip_y} {
     global dbu half keep macro_spacing straps3 straps4 block met3 via
     set edge [expr {$side eq "west" ? 0 : $width}]
-    set inner [expr {$side eq "west" ? round($ring1 * $dbu) : round($ring0 * $dbu)}]
     set ring [expr {round(($ring0 + $ring1) / 2 * $dbu)}]
+    set inner $ring
     set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
     set y [expr {[$box yMin] + ($flip_y ? $height - $y : $y)}]
     set inner [expr {[$box xMin] + ($flip_x ? $width - $inner : $inner)}]
@@ -127,10 +128,10 @@ proc try_window {side net ring0 ring1 y0 y1 box width height flip_x flip_y} {
     set xa [expr {min($inner, $outward < 0 ? $x0 : $x1)}]
     set xb [expr {max($inner, $outward < 0 ? $x0 : $x1)}]
 
-    # no other net's met3 may come near
+    # No met3 may come near, of either net: a strap of the same net beside it breaks the spacing rule,
+    # and one across it has a via of its own at the met4 strap already.
     foreach strap $straps3 {
         lassign $strap strap_net sx0 sy0 sx1 sy1
-        if {$strap_net eq $net} continue
         if {$sx1 + $keep > $xa && $sx0 - $keep < $xb && $sy1 + $keep > $y - $half && $sy0 - $keep < $y + $half} {
             return 0
         }

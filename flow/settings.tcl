@@ -44,3 +44,31 @@ set max_routing_layer met4
 set scan_chains {eng_clk eng_clk eng_clk eng_clk eng_clk eng_clk hclk mdm_clk}
 set scan_skip_pattern {*sync_stage1*}
 set scan_band 100.0
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size 24
+set clock_cluster_diameter 60
+set clock_max_skew 0.20
+set clock_max_slew 0.25
+
+# limits on the routed trees at every corner and mode: skew at the registers, and insertion delay in ns
+set clock_skew_limits {eng_clk 0.3 hclk 0.5 mdm_clk 0.5}
+set clock_insertion_limits {eng_clk 2.5 hclk 2.5 mdm_clk 2.5}
+
+# timing repair after the tree: setup at the slow corner, hold at both
+set setup_margin 0.15
+set hold_margin 0.10
+
+# Global routing keeps the router's own capacity per layer: cutting met1 by half and met2 to met4 by
+# 0.3 to 0.15 left 10,434 tracks of overflow (run 006), where the full capacity had almost none.
+set routing_adjustments {}
+
+# antenna repair, decap and fill
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set filler_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
