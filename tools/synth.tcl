@@ -34,7 +34,8 @@ foreach sdc $::env(SYNTH_SDC) {
     read_sdc -read_dir /opt/signoff $sdc
 }
 
-synthesize -effort high
+# The stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort high -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells_by_unit.txt
