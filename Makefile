@@ -31,7 +31,8 @@ readme-picture: doc/images/placed.png
 
 .PHONY: model-check readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
 	clock-tree global-route route final gds \
-	picture power-sources early floorplan-check floorplan-check-bad ci clean-flow
+	picture power-sources early floorplan-check floorplan-check-bad utilization utilization-bad clock-report \
+	clock-report-bad ci clean-flow
 
 all: place routability picture floorplan-check
 
@@ -78,6 +79,11 @@ place: $(PLACED).odb
 $(PLACED).odb: $(LAYOUT)/5_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
 	$(call stage,flow/detail_place.tcl,$<,$@)
 	cat $(REPORTS)/place_slack.rpt
+
+# netlist of the placed design, for the equivalence check before routing
+$(PLACED).v: $(PLACED).odb flow/netlist.tcl
+	env STAGE_IN=$< STAGE_OUT=$@ $(PLACE_AND_ROUTE) flow/netlist.tcl > $(LAYOUT)/placed_netlist.log 2>&1 \
+		|| { tail -20 $(LAYOUT)/placed_netlist.log; exit 1; }
 
 # clock trees, and the SDC read again with them built
 clock-tree: $(LAYOUT)/7_clock_tree.odb
@@ -152,14 +158,107 @@ floorplan-check-bad: $(VIEWS)/stamp
 	grep -q "pin tone_valid is not on an inner edge of the notch" $(BUILD)/floorplan_bad.log
 	grep -q "pin hsel is on met5, above met4" $(BUILD)/floorplan_bad.log
 	grep -q "runs into the notch" $(BUILD)/floorplan_bad.log
+	grep -q "wires on met5, above met4" $(BUILD)/floorplan_bad.log
+	grep -q "1 scan_in and 1 scan_out ports, the settings name 8 chains" $(BUILD)/floorplan_bad.log
+	grep -q "scan chain 0 has 1 of its flops on hclk, the settings put it on eng_clk" $(BUILD)/floorplan_bad.log
 	@echo "floorplan check refused the bad floorplan, as it must"
 
+# measurements of a layout, the routed one unless DEF names another
+DEF ?= $(FINAL).def
+PARASITICS ?= build/signoff/$(TOP)/parasitics
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES = func shift
+CLOCKS = $(REPORTS)/clocks
+
+utilization: $(VIEWS)/stamp
+	python3 scripts/measure_utilization.py --def $(DEF) --settings flow/settings.tcl --views $(VIEWS)
+
+utilization-bad: $(VIEWS)/stamp
+	@mkdir -p $(BUILD)
+	! python3 scripts/measure_utilization.py --def tests/cases/floorplan_bad/bad.def --settings flow/settings.tcl \
+		--views $(VIEWS) --pending /dev/null > $(BUILD)/utilization_bad.log 2>&1
+	cat $(BUILD)/utilization_bad.log
+	grep -q "UTILIZATION FAULT: utilization of the L is .*, outside 56 +- 4%" $(BUILD)/utilization_bad.log
+	@echo "utilization measurement refused the bad floorplan, as it must"
+
+# One timing session: $(call clock_session,def,corner,mode,parasitics,pending,output stem)
+define clock_session
+env CLOCK_DEF=$1 CLOCK_CORNER=$2 CLOCK_MODE=$3 CLOCK_PARASITICS=$4 CLOCK_PENDING=$5 CLOCK_TABLE=$6.tsv \
+		MACRO_VIEWS=$(VIEWS) $(TIMING_REPORT) scripts/clock_report.tcl > $6.log 2>&1
+endef
+
+# skew and insertion delay of each clock, a session for each corner and mode, on the sign-off's parasitics
+clock-report: $(VIEWS)/stamp
+	@mkdir -p $(CLOCKS)
+	rm -f $(CLOCKS)/*.tsv $(REPORTS)/clock_report.tsv
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		$(call clock_session,$(DEF),$$corner,$$mode,$(PARASITICS),signoff/pending,$(CLOCKS)/$$mode.$$corner) || status=1; \
+		grep -h "^parasitics:\|^CLOCK\|^clock report" $(CLOCKS)/$$mode.$$corner.log; \
+		grep -q "^clock report" $(CLOCKS)/$$mode.$$corner.log || tail -5 $(CLOCKS)/$$mode.$$corner.log; \
+	done; done; \
+	awk 'FNR > 1 || NR == 1' $(CLOCKS)/*.tsv > $(REPORTS)/clock_report.tsv; \
+	column -t -s "$$(printf '\t')" $(REPORTS)/clock_report.tsv; \
+	exit $$status
+
+# the clock report must refuse the placed layout, whose clocks have no tree yet, in a copy in which
+# the hclk registers and one SRAM clock pin are cut off from their ports
+clock-report-bad: $(PLACED).odb
+	@mkdir -p $(BUILD)
+	sed -e 's/ *( u_hop.u_macro clk1 )//' -e 's/^    - hclk ( PIN hclk )/    - hclk_cut/' $(PLACED).def > $(BUILD)/clock_bad.def
+	! $(call clock_session,$(BUILD)/clock_bad.def,ss_100C_1v60,func,none,/dev/null,$(BUILD)/clock_bad)
+	grep -h "^CLOCK\|^clock report" $(BUILD)/clock_bad.log
+	grep -q "CLOCK FAULT: eng_clk skew is .* at the registers, over 1.000 ns" $(BUILD)/clock_bad.log
+	grep -q "CLOCK FAULT: eng_clk insertion delay is .*, over 6.000 ns" $(BUILD)/clock_bad.log
+	grep -q "CLOCK FAULT: hclk reaches no register" $(BUILD)/clock_bad.log
+	grep -q "CLOCK FAULT: SRAM clock pin u_hop.u_macro/clk1 is reached by no clock" $(BUILD)/clock_bad.log
+	rm $(BUILD)/clock_bad.def
+	@echo "clock report refused the layout without clock trees, as it must"
+
+# equivalence of the flow's last netlist with the RTL in functional mode, with scan_en held low and the
+# scan outputs, which the layout rewires, left out of both designs
+NETLIST_EQ ?= $(FINAL).v
+EQ_BUDGET ?= 600
+EQ_CLOCKS = eng_clk hclk mdm_clk
+EQ_HELD = scan_en=0
+EQ_DROPPED = scan_out
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+REFERENCE_V = $(EQUIVALENCE_DIR)/reference.v
+
+.PHONY: equivalence equivalence-bad
+
+$(REFERENCE_V): $(SOURCES) tools/reference.tcl $(VIEWS)/stamp
+	@mkdir -p $(@D)
+	env SYNTH_SOURCES="$(SOURCES)" MACRO_VIEWS=$(VIEWS) THREADS=$(THREADS) REFERENCE_OUT=$@ REFERENCE_DROP="$(EQ_DROPPED)" \
+		$(REFERENCE) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+
+# One proof, guided by the stages of synthesis: $(call prove,netlist,folder)
+define prove
+rm -rf $2 && mkdir -p $2 && python3 scripts/drop_outputs.py $1 $2/netlist.v $(EQ_DROPPED) && \
+	env EQ_WORK=$(BUILD) EQ_FOLDER=$2 EQ_SOURCE=$1 EQ_NETLIST=$2/netlist.v EQ_REFERENCE=$(REFERENCE_V) \
+		EQ_HINTS=$(SYNTH)/stages EQ_CLOCKS="$(EQ_CLOCKS)" EQ_HELD="$(EQ_HELD)" EQ_BUDGET=$(EQ_BUDGET) \
+		MACRO_VIEWS=$(VIEWS) THREADS=$(THREADS) $(EQUIVALENCE)
+endef
+
+equivalence: $(NETLIST_EQ) $(REFERENCE_V) $(NETLIST)
+	$(call prove,$(NETLIST_EQ),$(EQUIVALENCE_DIR)/netlist)
+
+# the proof must fail on a copy of the netlist in which the gate before one output is complemented
+equivalence-bad: $(NETLIST_EQ) $(REFERENCE_V) $(NETLIST)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	python3 scripts/change_gate.py $(NETLIST_EQ) $(EQUIVALENCE_DIR)/changed.v --skip $(EQ_DROPPED)
+	! { $(call prove,$(EQUIVALENCE_DIR)/changed.v,$(EQUIVALENCE_DIR)/bad); } > $(EQUIVALENCE_DIR)/bad.log 2>&1
+	cat $(EQUIVALENCE_DIR)/bad.log
+	grep -q "^equivalence: differs" $(EQUIVALENCE_DIR)/bad.log
+	@echo "equivalence check refused the netlist with a changed gate, as it must"
+
 # continuous integration: the sign-off command's quick groups, then the flow and its checks
-ci: floorplan-check-bad model-check
+ci: floorplan-check-bad utilization-bad model-check
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) place routability picture
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) clock-report-bad
 
 # the reference model's self-test, which also replays every generated case
 model-check:
@@ -167,3 +266,63 @@ model-check:
 
 clean-flow:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(VIEWS)
+
+# gate-level simulations of a netlist: scan shift through every chain, and power-up reset in four states
+NETLIST_SIM ?= $(LAYOUT)/final.v
+BUILD_SIM ?= build/sim
+SCAN_SIM = $(BUILD_SIM)/scan
+RESET_SIM = $(BUILD_SIM)/reset
+SRAM_MODELS = $(wildcard tb/models/*.v)
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-rtl reset-sim-netlist reset-sim-bad
+
+scan-sim:
+	@mkdir -p $(SCAN_SIM)
+	python3 scripts/scan_chains.py --netlist $(NETLIST_SIM) --settings flow/settings.tcl \
+		--package $(SCAN_SIM)/foreshore_pbr_scan_netlist_pkg.sv --report $(SCAN_SIM)/chains.txt \
+		|| { echo "scan-sim: fail: the netlist's chains could not be traced"; exit 1; }
+	$(call SIMULATE,foreshore_pbr_scan_tb,$(SRAM_MODELS) $(SCAN_SIM)/foreshore_pbr_scan_netlist_pkg.sv \
+		$(NETLIST_SIM) tb/scan/foreshore_pbr_scan_tb.sv) > $(SCAN_SIM)/scan_sim.log 2>&1; \
+		bash scripts/sim_verdict.sh scan-sim $(SCAN_SIM)/scan_sim.log $$?
+
+# the scan simulation must refuse a copy of the netlist with chain 6 cut in the middle
+scan-sim-bad:
+	@mkdir -p $(BUILD_SIM)/bad
+	python3 scripts/spoil_netlist.py --netlist $(NETLIST_SIM) --settings flow/settings.tcl --cut-chain 6 \
+		--out $(BUILD_SIM)/bad/scan_cut.v
+	! $(MAKE) --no-print-directory scan-sim NETLIST_SIM=$(BUILD_SIM)/bad/scan_cut.v BUILD_SIM=$(BUILD_SIM)/bad \
+		> $(BUILD_SIM)/bad/scan_sim.log 2>&1
+	grep -h "^scan-sim: fail" $(BUILD_SIM)/bad/scan_sim.log
+	grep -q "^scan-sim: fail: chain 6 does not return the pattern of scan_in\[6\]" $(BUILD_SIM)/bad/scan_sim.log
+	grep -q "netlist trace: chain 6 stops after" $(BUILD_SIM)/bad/scan_sim.log
+	! bash scripts/sim_verdict.sh scan-sim /dev/null 0 > $(BUILD_SIM)/bad/no_verdict.log
+	grep -q "^scan-sim: fail: the simulator stopped (exit 0) without a verdict" $(BUILD_SIM)/bad/no_verdict.log
+	@echo "scan-sim refused the netlist with a cut chain, and a run without a verdict, as it must"
+
+reset-sim: reset-sim-rtl reset-sim-netlist
+
+reset-sim-rtl:
+	@mkdir -p $(RESET_SIM)
+	$(call SIMULATE,foreshore_pbr_reset_tb,$(SRAM_MODELS) $(SOURCES) tb/reset/pbr_reset_probe_rtl.sv \
+		tb/reset/foreshore_pbr_reset_tb.sv) > $(RESET_SIM)/reset_rtl.log 2>&1; \
+		bash scripts/sim_verdict.sh reset-sim $(RESET_SIM)/reset_rtl.log $$?
+
+reset-sim-netlist:
+	@mkdir -p $(RESET_SIM)
+	python3 scripts/reset_probe.py --netlist $(NETLIST_SIM) --out $(RESET_SIM)/pbr_reset_probe_netlist.sv \
+		|| { echo "reset-sim: fail: the netlist's received bits could not be found"; exit 1; }
+	$(call SIMULATE,foreshore_pbr_reset_tb,$(SRAM_MODELS) $(RESET_SIM)/pbr_reset_probe_netlist.sv $(NETLIST_SIM) \
+		tb/reset/foreshore_pbr_reset_tb.sv) > $(RESET_SIM)/reset_netlist.log 2>&1; \
+		bash scripts/sim_verdict.sh reset-sim $(RESET_SIM)/reset_netlist.log $$?
+
+# the reset simulation must refuse a copy of the netlist whose hreadyout and one received bit keep no reset
+reset-sim-bad:
+	@mkdir -p $(BUILD_SIM)/bad
+	python3 scripts/spoil_netlist.py --netlist $(NETLIST_SIM) --tie-reset u_ahb_slave.hreadyout \
+		--tie-reset 'u_intake.received[700]' --out $(BUILD_SIM)/bad/reset_tied.v
+	! $(MAKE) --no-print-directory reset-sim-netlist NETLIST_SIM=$(BUILD_SIM)/bad/reset_tied.v \
+		BUILD_SIM=$(BUILD_SIM)/bad > $(BUILD_SIM)/bad/reset_sim.log 2>&1
+	grep -h "^reset-sim: fail" $(BUILD_SIM)/bad/reset_sim.log
+	grep -q "^reset-sim: fail: netlist, hreadyout is x at" $(BUILD_SIM)/bad/reset_sim.log
+	grep -q "1 of [0-9]* received bits are unknown" $(BUILD_SIM)/bad/reset_sim.log
+	@echo "reset-sim refused the netlist with two registers out of reset, as it must"

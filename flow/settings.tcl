@@ -53,9 +53,6 @@ set clock_cluster_diameter 60
 set clock_max_skew 0.20
 set clock_max_slew 0.25
 
-# limits on the routed trees at every corner and mode: skew at the registers, and insertion delay in ns
-set clock_skew_limits {eng_clk 0.3 hclk 0.5 mdm_clk 0.5}
-set clock_insertion_limits {eng_clk 2.5 hclk 2.5 mdm_clk 2.5}
 
 # timing repair after the tree: setup at the slow corner, hold at both
 set setup_margin 0.15

@@ -50,7 +50,7 @@ def read_sizes(paths):
     return sizes
 
 
-def read_def(path):
+def read_def(path, connectivity=True):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -74,7 +74,7 @@ def read_def(path):
             box = [float(v) / units for v in layer.groups()[1:]]
             pins[name.group(1).replace("\\", "")] = (layer.group(1), x + box[0], y + box[1], x + box[2], y + box[3])
     nets = {}
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S) if connectivity else None
     wire_layers = set()
     for entry in (section.group(1).split(";\n") if section else []):
         name = re.search(r"-\s+(\S+)", entry)
@@ -82,7 +82,7 @@ def read_def(path):
             continue
         nets[name.group(1)] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
         wire_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
-    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S) if connectivity else None
     if special:
         wire_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", special.group(1)))
     return dict(die=die, rows=rows, components=components, pins=pins, nets=nets, wire_layers=wire_layers)
@@ -95,6 +95,47 @@ def gap(a, b):
     if dx < 0 and dy < 0:
         return max(dx, dy)
     return max(dx, dy, 0.0) if min(dx, dy) < 0 else (dx * dx + dy * dy) ** 0.5
+
+
+FILLER = re.compile(r"^sky130_\w+?_sc_hd__(fill|decap|lpflow_decapkapwr)_")
+TAP = re.compile(r"^sky130_fd_sc_hd__tap")
+
+
+def outline(settings, width, height):
+    """Core box and notch of the L for a die of this size."""
+    margin = float(settings["core_margin"])
+    notch = (width * (1 - float(settings["notch_width_share"])), height * (1 - float(settings["notch_height_share"])), width, height)
+    return (margin, margin, width - margin, height - margin), notch
+
+
+def areas(design, sizes, settings):
+    """Areas of cells, taps and macros, and of the core of the L on the DEF's die. Fill and decap count apart."""
+    figures = {kind: 0.0 for kind in ("cells", "taps", "macros", "filler")}
+    counts = dict.fromkeys(figures, 0)
+    unknown = []
+    for name, (master, *_) in design["components"].items():
+        if master not in sizes:
+            unknown.append((name, master))
+            continue
+        kind = ("filler" if FILLER.match(master) else "taps" if TAP.match(master)
+                else "macros" if master.startswith("sky130_sram") else "cells")
+        figures[kind] += sizes[master][0] * sizes[master][1]
+        counts[kind] += 1
+    core, notch = outline(settings, design["die"][2], design["die"][3])
+    core_box = (core[2] - core[0]) * (core[3] - core[1])
+    cut = max(0.0, core[2] - notch[0]) * max(0.0, core[3] - notch[1])
+    used = figures["cells"] + figures["taps"] + figures["macros"]
+    figures.update(counts=counts, unknown=unknown, core_box=core_box, notch=cut, core=core_box - cut, used=used,
+                   utilization=100.0 * used / (core_box - cut))
+    return figures
+
+
+def utilization_fault(figures, settings):
+    target = float(settings["target_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    if abs(figures["utilization"] - target) > tolerance:
+        return "utilization of the L is %.1f%%, outside %.0f +- %.0f%%" % (figures["utilization"], target, tolerance)
+    return None
 
 
 def macro_key(name):
@@ -149,6 +190,50 @@ def trace_chains(design, count):
     return chains
 
 
+CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_")
+
+
+def clock_sources(design, clocks):
+    """Finds the clock port behind each clock pin, back over buffers, inverters and clock gates.
+
+    Returns the lookup from net to port (None where a net leads to no clock port) and the nets at
+    the input pins (instance, pin) that the lookup starts from.
+    """
+    components = design["components"]
+    port_of = {}
+    source = {}
+    inputs = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                if pin in clocks:
+                    port_of[net] = pin
+            elif pin in ("X", "Y", "GCLK"):
+                source[net] = inst
+            elif pin in ("A", "CLK", "CLK_N"):
+                inputs[(inst, pin)] = net
+    known = {}
+
+    def port(net):
+        path = []
+        while net is not None and net not in known and net not in port_of and net not in path:
+            path.append(net)
+            inst = source.get(net)
+            master = components[inst][0] if inst in components else ""
+            if BUFFER.match(master):
+                net = inputs.get((inst, "A"))
+            elif CLOCK_GATE.match(master):
+                net = inputs.get((inst, "CLK"))
+            else:
+                net = None
+        found = known[net] if net in known else port_of.get(net)
+        for step in path:
+            known[step] = found
+        return found
+
+    return port, inputs
+
+
 def pending_row(path, key):
     if not os.path.exists(path):
         return False
@@ -176,12 +261,8 @@ def main():
     die = design["die"]
     if abs(die[2] - width) > 0.01 or abs(die[3] - height) > 0.01:
         faults.append("die is %.2f x %.2f um, the settings say %.2f x %.2f" % (die[2], die[3], width, height))
-    notch_x = width * (1 - float(settings["notch_width_share"]))
-    notch_y = height * (1 - float(settings["notch_height_share"]))
-    notch = (notch_x, notch_y, width, height)
-    margin = float(settings["core_margin"])
-    core = (margin, margin, width - margin, height - margin)
-    core_area = (core[2] - core[0]) * (core[3] - core[1]) - max(0.0, core[2] - notch_x) * max(0.0, core[3] - notch_y)
+    notch = outline(settings, width, height)[1]
+    notch_x, notch_y = notch[:2]
 
     for x, y, count, step in design["rows"]:
         if y + 2.72 > notch_y and x + count * step > notch_x + 0.01:
@@ -189,7 +270,6 @@ def main():
             break
 
     # cells, taps and macros
-    used = 0.0
     macros = {}
     for name, (master, x, y, orient) in design["components"].items():
         if master not in sizes:
@@ -198,20 +278,17 @@ def main():
         w, h = sizes[master]
         if orient in ("R90", "R270", "MXR90", "MYR90"):
             w, h = h, w
-        if master.startswith("sky130_fd_sc_hd__fill") or master.startswith("sky130_fd_sc_hd__decap"):
+        if FILLER.match(master):
             continue
-        used += w * h
         box = (x, y, x + w, y + h)
         if gap(box, notch) < 0:
             faults.append("%s lies in the notch" % name)
         if master.startswith("sky130_sram"):
             macros[name] = (box, orient)
-    utilization = 100.0 * used / core_area
-    target = float(settings["target_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
-    print("utilization of the L: %.1f%% (%.0f um2 over %.0f um2 of core)" % (utilization, used, core_area))
-    if abs(utilization - target) > tolerance:
-        message = "utilization of the L is %.1f%%, outside %.0f +- %.0f%%" % (utilization, target, tolerance)
+    figures = areas(design, sizes, settings)
+    print("utilization of the L: %.1f%% (%.0f um2 over %.0f um2 of core)" % (figures["utilization"], figures["used"], figures["core"]))
+    message = utilization_fault(figures, settings)
+    if message:
         if pending_row(args.pending, "floorplan_utilization"):
             print("FLOORPLAN PENDING: " + message + " (listed as floorplan_utilization)")
         else:
@@ -256,7 +333,12 @@ def main():
 
     # scan chains
     if not args.no_scan:
-        chains = trace_chains(design, len(settings["scan_chains"]))
+        clocks = settings["scan_chains"]
+        ports = {kind: sum(1 for name in design["pins"] if re.fullmatch(kind + r"\[\d+\]", name)) for kind in ("scan_in", "scan_out")}
+        if ports["scan_in"] != len(clocks) or ports["scan_out"] != len(clocks):
+            faults.append("%d scan_in and %d scan_out ports, the settings name %d chains" % (ports["scan_in"], ports["scan_out"], len(clocks)))
+        chains = trace_chains(design, len(clocks))
+        clock_port, inputs = clock_sources(design, set(clocks))
         flops = {name for name, (master, *_) in design["components"].items() if SCAN_FLOP.match(master)}
         linked = set()
         for chain, members in enumerate(chains):
@@ -264,7 +346,14 @@ def main():
                 faults.append("scan chain %d does not run from scan_in[%d] to scan_out[%d]" % (chain, chain, chain))
                 continue
             linked.update(members)
-            print("scan chain %d: %d flops" % (chain, len(members)))
+            on = {}
+            for flop in members:
+                clock = clock_port(inputs.get((flop, "CLK"), inputs.get((flop, "CLK_N")))) or "no clock port"
+                on[clock] = on.get(clock, 0) + 1
+            print("scan chain %d: %d flops, %s" % (chain, len(members), ", ".join("%d on %s" % (n, clock) for clock, n in sorted(on.items()))))
+            stray = ["%d of its flops on %s" % (n, clock) for clock, n in sorted(on.items()) if clock != clocks[chain]]
+            if stray:
+                faults.append("scan chain %d has %s, the settings put it on %s" % (chain, " and ".join(stray), clocks[chain]))
             if fnmatch.fnmatchcase(members[-1], " ".join(settings["scan_skip_pattern"])):
                 faults.append("scan chain %d ends on a synchronizer's first stage, %s" % (chain, members[-1]))
         if flops - linked:
