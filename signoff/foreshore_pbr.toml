@@ -58,6 +58,16 @@ from = ["u_reg_bridge.hold_addr", "u_reg_bridge.hold_write", "u_reg_bridge.hold_
 reason = "register bridge words, held while the request or the acknowledge is high"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_level"]
+reason = "interrupt level, engine to fabric, through pbr_sync and then a register on irq"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_eng_reset.up_flop", "u_h_reset.up_flop", "u_mdm_reset.up_flop"]
+reason = "reset state of each domain (its up flag, which falls with the reset port), taken by its partners through pbr_sync"
+
+[[crossing]]
 scheme = "reset"
 from = ["eng_rst_n", "hresetn", "mdm_rst_n"]
 modes = ["func"]
@@ -68,6 +78,12 @@ scheme = "other"
 from = ["eng_rst_n", "hresetn", "mdm_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset ports bypass their synchronizers and are held inactive by the tester"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave handles NONSEQ and SEQ transfers alike, so only htrans[1] tells an active transfer"
 
 # Scan is stitched after the first placement.
 [[inserted]]
