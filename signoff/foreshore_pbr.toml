@@ -98,42 +98,49 @@ sources.VPWR = [
     ["met4", 1033.360, 1100.000],
     ["met4", 1033.360, 1300.000],
     ["met4", 1033.360, 1500.000],
+    ["met4", 1033.360, 2100.000],
     ["met4", 1033.360, 500.000],
     ["met4", 1033.360, 700.000],
     ["met4", 1033.360, 900.000],
     ["met4", 1083.360, 1100.000],
     ["met4", 1083.360, 1300.000],
     ["met4", 1083.360, 1500.000],
+    ["met4", 1083.360, 2100.000],
     ["met4", 1083.360, 500.000],
     ["met4", 1083.360, 700.000],
     ["met4", 1083.360, 900.000],
     ["met4", 1133.360, 1100.000],
     ["met4", 1133.360, 1300.000],
     ["met4", 1133.360, 1500.000],
+    ["met4", 1133.360, 2100.000],
     ["met4", 1133.360, 500.000],
     ["met4", 1133.360, 700.000],
     ["met4", 1133.360, 900.000],
     ["met4", 1183.360, 1100.000],
     ["met4", 1183.360, 1300.000],
     ["met4", 1183.360, 1500.000],
+    ["met4", 1183.360, 2100.000],
     ["met4", 1183.360, 500.000],
     ["met4", 1183.360, 700.000],
     ["met4", 1183.360, 900.000],
     ["met4", 1233.360, 1100.000],
     ["met4", 1233.360, 1300.000],
     ["met4", 1233.360, 1500.000],
+    ["met4", 1233.360, 2100.000],
     ["met4", 1233.360, 500.000],
     ["met4", 1233.360, 700.000],
     ["met4", 1233.360, 900.000],
     ["met4", 1283.360, 1100.000],
     ["met4", 1283.360, 1300.000],
     ["met4", 1283.360, 1500.000],
+    ["met4", 1283.360, 2100.000],
     ["met4", 1283.360, 500.000],
     ["met4", 1283.360, 700.000],
     ["met4", 1283.360, 900.000],
     ["met4", 133.360, 1100.000],
     ["met4", 133.360, 1300.000],
     ["met4", 133.360, 1500.000],
+    ["met4", 133.360, 2100.000],
     ["met4", 133.360, 500.000],
     ["met4", 133.360, 700.000],
     ["met4", 133.360, 900.000],
@@ -143,6 +150,7 @@ sources.VPWR = [
     ["met4", 1333.360, 1500.000],
     ["met4", 1333.360, 1700.000],
     ["met4", 1333.360, 1900.000],
+    ["met4", 1333.360, 2100.000],
     ["met4", 1333.360, 300.000],
     ["met4", 1333.360, 500.000],
     ["met4", 1333.360, 700.000],
@@ -152,6 +160,7 @@ sources.VPWR = [
     ["met4", 1383.360, 1500.000],
     ["met4", 1383.360, 1700.000],
     ["met4", 1383.360, 1900.000],
+    ["met4", 1383.360, 2100.000],
     ["met4", 1383.360, 500.000],
     ["met4", 1383.360, 700.000],
     ["met4", 1383.360, 900.000],
@@ -160,6 +169,7 @@ sources.VPWR = [
     ["met4", 1433.360, 1500.000],
     ["met4", 1433.360, 1700.000],
     ["met4", 1433.360, 1900.000],
+    ["met4", 1433.360, 2100.000],
     ["met4", 1433.360, 500.000],
     ["met4", 1433.360, 700.000],
     ["met4", 1433.360, 900.000],
@@ -168,6 +178,7 @@ sources.VPWR = [
     ["met4", 1483.360, 1500.000],
     ["met4", 1483.360, 1700.000],
     ["met4", 1483.360, 1900.000],
+    ["met4", 1483.360, 2100.000],
     ["met4", 1483.360, 500.000],
     ["met4", 1483.360, 700.000],
     ["met4", 1483.360, 900.000],
@@ -229,12 +240,18 @@ sources.VPWR = [
     ["met4", 1783.360, 1100.000],
     ["met4", 1783.360, 1300.000],
     ["met4", 1783.360, 1500.000],
+    ["met4", 1783.360, 1700.000],
+    ["met4", 1783.360, 1900.000],
+    ["met4", 1783.360, 2100.000],
+    ["met4", 1783.360, 2300.000],
+    ["met4", 1783.360, 2500.000],
     ["met4", 1783.360, 500.000],
     ["met4", 1783.360, 700.000],
     ["met4", 1783.360, 900.000],
     ["met4", 183.360, 1100.000],
     ["met4", 183.360, 1300.000],
     ["met4", 183.360, 1500.000],
+    ["met4", 183.360, 2100.000],
     ["met4", 183.360, 500.000],
     ["met4", 183.360, 700.000],
     ["met4", 183.360, 900.000],
@@ -263,70 +280,68 @@ sources.VPWR = [
     ["met4", 1933.360, 700.000],
     ["met4", 1933.360, 900.000],
     ["met4", 1983.360, 100.000],
+    ["met4", 1983.360, 1100.000],
+    ["met4", 1983.360, 1300.000],
     ["met4", 1983.360, 1500.000],
     ["met4", 1983.360, 300.000],
     ["met4", 1983.360, 500.000],
     ["met4", 1983.360, 700.000],
     ["met4", 1983.360, 900.000],
     ["met4", 2033.360, 100.000],
-    ["met4", 2033.360, 1500.000],
     ["met4", 2033.360, 300.000],
     ["met4", 2033.360, 500.000],
     ["met4", 2033.360, 700.000],
     ["met4", 2033.360, 900.000],
     ["met4", 2083.360, 100.000],
-    ["met4", 2083.360, 1500.000],
     ["met4", 2083.360, 300.000],
     ["met4", 2083.360, 500.000],
     ["met4", 2083.360, 700.000],
     ["met4", 2083.360, 900.000],
-    ["met4", 2133.360, 1500.000],
+    ["met4", 2133.360, 100.000],
+    ["met4", 2133.360, 300.000],
     ["met4", 2133.360, 500.000],
     ["met4", 2133.360, 700.000],
     ["met4", 2133.360, 900.000],
-    ["met4", 2183.360, 1500.000],
     ["met4", 2183.360, 500.000],
     ["met4", 2183.360, 700.000],
     ["met4", 2183.360, 900.000],
-    ["met4", 2233.360, 1500.000],
     ["met4", 2233.360, 500.000],
     ["met4", 2233.360, 700.000],
     ["met4", 2233.360, 900.000],
-    ["met4", 2283.360, 1500.000],
     ["met4", 2283.360, 500.000],
     ["met4", 2283.360, 700.000],
     ["met4", 2283.360, 900.000],
     ["met4", 233.360, 1100.000],
     ["met4", 233.360, 1300.000],
     ["met4", 233.360, 1500.000],
+    ["met4", 233.360, 2100.000],
     ["met4", 233.360, 500.000],
     ["met4", 233.360, 700.000],
     ["met4", 233.360, 900.000],
-    ["met4", 2333.360, 1500.000],
     ["met4", 2333.360, 500.000],
     ["met4", 2333.360, 700.000],
     ["met4", 2333.360, 900.000],
-    ["met4", 2383.360, 1500.000],
     ["met4", 2383.360, 500.000],
     ["met4", 2383.360, 700.000],
     ["met4", 2383.360, 900.000],
-    ["met4", 2433.360, 1100.000],
-    ["met4", 2433.360, 1300.000],
-    ["met4", 2433.360, 1500.000],
     ["met4", 2433.360, 500.000],
     ["met4", 2433.360, 700.000],
     ["met4", 2433.360, 900.000],
+    ["met4", 2483.360, 1100.000],
+    ["met4", 2483.360, 1300.000],
     ["met4", 2483.360, 1500.000],
     ["met4", 2483.360, 500.000],
+    ["met4", 2483.360, 700.000],
+    ["met4", 2483.360, 900.000],
     ["met4", 2533.360, 1500.000],
     ["met4", 2533.360, 500.000],
     ["met4", 2583.360, 1500.000],
     ["met4", 2583.360, 500.000],
-    ["met4", 2633.360, 100.000],
     ["met4", 2633.360, 1500.000],
-    ["met4", 2633.360, 300.000],
     ["met4", 2633.360, 500.000],
+    ["met4", 2683.360, 100.000],
     ["met4", 2683.360, 1500.000],
+    ["met4", 2683.360, 300.000],
     ["met4", 2683.360, 500.000],
     ["met4", 2733.360, 1500.000],
     ["met4", 2733.360, 500.000],
@@ -335,6 +350,7 @@ sources.VPWR = [
     ["met4", 283.360, 1100.000],
     ["met4", 283.360, 1300.000],
     ["met4", 283.360, 1500.000],
+    ["met4", 283.360, 2100.000],
     ["met4", 283.360, 500.000],
     ["met4", 283.360, 700.000],
     ["met4", 283.360, 900.000],
@@ -352,14 +368,16 @@ sources.VPWR = [
     ["met4", 3083.360, 500.000],
     ["met4", 3133.360, 1500.000],
     ["met4", 3133.360, 500.000],
-    ["met4", 3183.360, 100.000],
-    ["met4", 3183.360, 1100.000],
-    ["met4", 3183.360, 1300.000],
     ["met4", 3183.360, 1500.000],
-    ["met4", 3183.360, 300.000],
     ["met4", 3183.360, 500.000],
-    ["met4", 3183.360, 700.000],
-    ["met4", 3183.360, 900.000],
+    ["met4", 3233.360, 100.000],
+    ["met4", 3233.360, 1100.000],
+    ["met4", 3233.360, 1300.000],
+    ["met4", 3233.360, 1500.000],
+    ["met4", 3233.360, 300.000],
+    ["met4", 3233.360, 500.000],
+    ["met4", 3233.360, 700.000],
+    ["met4", 3233.360, 900.000],
     ["met4", 33.360, 100.000],
     ["met4", 33.360, 1100.000],
     ["met4", 33.360, 1300.000],
@@ -376,30 +394,35 @@ sources.VPWR = [
     ["met4", 333.360, 1100.000],
     ["met4", 333.360, 1300.000],
     ["met4", 333.360, 1500.000],
+    ["met4", 333.360, 2100.000],
     ["met4", 333.360, 500.000],
     ["met4", 333.360, 700.000],
     ["met4", 333.360, 900.000],
     ["met4", 383.360, 1100.000],
     ["met4", 383.360, 1300.000],
     ["met4", 383.360, 1500.000],
+    ["met4", 383.360, 2100.000],
     ["met4", 383.360, 500.000],
     ["met4", 383.360, 700.000],
     ["met4", 383.360, 900.000],
     ["met4", 433.360, 1100.000],
     ["met4", 433.360, 1300.000],
     ["met4", 433.360, 1500.000],
+    ["met4", 433.360, 2100.000],
     ["met4", 433.360, 500.000],
     ["met4", 433.360, 700.000],
     ["met4", 433.360, 900.000],
     ["met4", 483.360, 1100.000],
     ["met4", 483.360, 1300.000],
     ["met4", 483.360, 1500.000],
+    ["met4", 483.360, 2100.000],
     ["met4", 483.360, 500.000],
     ["met4", 483.360, 700.000],
     ["met4", 483.360, 900.000],
     ["met4", 533.360, 1100.000],
     ["met4", 533.360, 1300.000],
     ["met4", 533.360, 1500.000],
+    ["met4", 533.360, 2100.000],
     ["met4", 533.360, 500.000],
     ["met4", 533.360, 700.000],
     ["met4", 533.360, 900.000],
@@ -408,6 +431,7 @@ sources.VPWR = [
     ["met4", 583.360, 1500.000],
     ["met4", 583.360, 1700.000],
     ["met4", 583.360, 1900.000],
+    ["met4", 583.360, 2100.000],
     ["met4", 583.360, 500.000],
     ["met4", 583.360, 700.000],
     ["met4", 583.360, 900.000],
@@ -416,6 +440,7 @@ sources.VPWR = [
     ["met4", 633.360, 1500.000],
     ["met4", 633.360, 1700.000],
     ["met4", 633.360, 1900.000],
+    ["met4", 633.360, 2100.000],
     ["met4", 633.360, 500.000],
     ["met4", 633.360, 700.000],
     ["met4", 633.360, 900.000],
@@ -424,6 +449,7 @@ sources.VPWR = [
     ["met4", 683.360, 1500.000],
     ["met4", 683.360, 1700.000],
     ["met4", 683.360, 1900.000],
+    ["met4", 683.360, 2100.000],
     ["met4", 683.360, 500.000],
     ["met4", 683.360, 700.000],
     ["met4", 683.360, 900.000],
@@ -432,6 +458,7 @@ sources.VPWR = [
     ["met4", 733.360, 1500.000],
     ["met4", 733.360, 1700.000],
     ["met4", 733.360, 1900.000],
+    ["met4", 733.360, 2100.000],
     ["met4", 733.360, 500.000],
     ["met4", 733.360, 700.000],
     ["met4", 733.360, 900.000],
@@ -451,30 +478,35 @@ sources.VPWR = [
     ["met4", 83.360, 1100.000],
     ["met4", 83.360, 1300.000],
     ["met4", 83.360, 1500.000],
+    ["met4", 83.360, 2100.000],
     ["met4", 83.360, 500.000],
     ["met4", 83.360, 700.000],
     ["met4", 83.360, 900.000],
     ["met4", 833.360, 1100.000],
     ["met4", 833.360, 1300.000],
     ["met4", 833.360, 1500.000],
+    ["met4", 833.360, 2100.000],
     ["met4", 833.360, 500.000],
     ["met4", 833.360, 700.000],
     ["met4", 833.360, 900.000],
     ["met4", 883.360, 1100.000],
     ["met4", 883.360, 1300.000],
     ["met4", 883.360, 1500.000],
+    ["met4", 883.360, 2100.000],
     ["met4", 883.360, 500.000],
     ["met4", 883.360, 700.000],
     ["met4", 883.360, 900.000],
     ["met4", 933.360, 1100.000],
     ["met4", 933.360, 1300.000],
     ["met4", 933.360, 1500.000],
+    ["met4", 933.360, 2100.000],
     ["met4", 933.360, 500.000],
     ["met4", 933.360, 700.000],
     ["met4", 933.360, 900.000],
     ["met4", 983.360, 1100.000],
     ["met4", 983.360, 1300.000],
     ["met4", 983.360, 1500.000],
+    ["met4", 983.360, 2100.000],
     ["met4", 983.360, 500.000],
     ["met4", 983.360, 700.000],
     ["met4", 983.360, 900.000],
@@ -483,42 +515,49 @@ sources.VGND = [
     ["met4", 1030.060, 1100.000],
     ["met4", 1030.060, 1300.000],
     ["met4", 1030.060, 1500.000],
+    ["met4", 1030.060, 2100.000],
     ["met4", 1030.060, 500.000],
     ["met4", 1030.060, 700.000],
     ["met4", 1030.060, 900.000],
     ["met4", 1080.060, 1100.000],
     ["met4", 1080.060, 1300.000],
     ["met4", 1080.060, 1500.000],
+    ["met4", 1080.060, 2100.000],
     ["met4", 1080.060, 500.000],
     ["met4", 1080.060, 700.000],
     ["met4", 1080.060, 900.000],
     ["met4", 1130.060, 1100.000],
     ["met4", 1130.060, 1300.000],
     ["met4", 1130.060, 1500.000],
+    ["met4", 1130.060, 2100.000],
     ["met4", 1130.060, 500.000],
     ["met4", 1130.060, 700.000],
     ["met4", 1130.060, 900.000],
     ["met4", 1180.060, 1100.000],
     ["met4", 1180.060, 1300.000],
     ["met4", 1180.060, 1500.000],
+    ["met4", 1180.060, 2100.000],
     ["met4", 1180.060, 500.000],
     ["met4", 1180.060, 700.000],
     ["met4", 1180.060, 900.000],
     ["met4", 1230.060, 1100.000],
     ["met4", 1230.060, 1300.000],
     ["met4", 1230.060, 1500.000],
+    ["met4", 1230.060, 2100.000],
     ["met4", 1230.060, 500.000],
     ["met4", 1230.060, 700.000],
     ["met4", 1230.060, 900.000],
     ["met4", 1280.060, 1100.000],
     ["met4", 1280.060, 1300.000],
     ["met4", 1280.060, 1500.000],
+    ["met4", 1280.060, 2100.000],
     ["met4", 1280.060, 500.000],
     ["met4", 1280.060, 700.000],
     ["met4", 1280.060, 900.000],
     ["met4", 130.060, 1100.000],
     ["met4", 130.060, 1300.000],
     ["met4", 130.060, 1500.000],
+    ["met4", 130.060, 2100.000],
     ["met4", 130.060, 500.000],
     ["met4", 130.060, 700.000],
     ["met4", 130.060, 900.000],
@@ -528,6 +567,7 @@ sources.VGND = [
     ["met4", 1330.060, 1500.000],
     ["met4", 1330.060, 1700.000],
     ["met4", 1330.060, 1900.000],
+    ["met4", 1330.060, 2100.000],
     ["met4", 1330.060, 300.000],
     ["met4", 1330.060, 500.000],
     ["met4", 1330.060, 700.000],
@@ -537,6 +577,7 @@ sources.VGND = [
     ["met4", 1380.060, 1500.000],
     ["met4", 1380.060, 1700.000],
     ["met4", 1380.060, 1900.000],
+    ["met4", 1380.060, 2100.000],
     ["met4", 1380.060, 500.000],
     ["met4", 1380.060, 700.000],
     ["met4", 1380.060, 900.000],
@@ -545,6 +586,7 @@ sources.VGND = [
     ["met4", 1430.060, 1500.000],
     ["met4", 1430.060, 1700.000],
     ["met4", 1430.060, 1900.000],
+    ["met4", 1430.060, 2100.000],
     ["met4", 1430.060, 500.000],
     ["met4", 1430.060, 700.000],
     ["met4", 1430.060, 900.000],
@@ -553,6 +595,7 @@ sources.VGND = [
     ["met4", 1480.060, 1500.000],
     ["met4", 1480.060, 1700.000],
     ["met4", 1480.060, 1900.000],
+    ["met4", 1480.060, 2100.000],
     ["met4", 1480.060, 500.000],
     ["met4", 1480.060, 700.000],
     ["met4", 1480.060, 900.000],
@@ -614,12 +657,18 @@ sources.VGND = [
     ["met4", 1780.060, 1100.000],
     ["met4", 1780.060, 1300.000],
     ["met4", 1780.060, 1500.000],
+    ["met4", 1780.060, 1700.000],
+    ["met4", 1780.060, 1900.000],
+    ["met4", 1780.060, 2100.000],
+    ["met4", 1780.060, 2300.000],
+    ["met4", 1780.060, 2500.000],
     ["met4", 1780.060, 500.000],
     ["met4", 1780.060, 700.000],
     ["met4", 1780.060, 900.000],
     ["met4", 180.060, 1100.000],
     ["met4", 180.060, 1300.000],
     ["met4", 180.060, 1500.000],
+    ["met4", 180.060, 2100.000],
     ["met4", 180.060, 500.000],
     ["met4", 180.060, 700.000],
     ["met4", 180.060, 900.000],
@@ -648,70 +697,68 @@ sources.VGND = [
     ["met4", 1930.060, 700.000],
     ["met4", 1930.060, 900.000],
     ["met4", 1980.060, 100.000],
+    ["met4", 1980.060, 1100.000],
+    ["met4", 1980.060, 1300.000],
     ["met4", 1980.060, 1500.000],
     ["met4", 1980.060, 300.000],
     ["met4", 1980.060, 500.000],
     ["met4", 1980.060, 700.000],
     ["met4", 1980.060, 900.000],
     ["met4", 2030.060, 100.000],
-    ["met4", 2030.060, 1500.000],
     ["met4", 2030.060, 300.000],
     ["met4", 2030.060, 500.000],
     ["met4", 2030.060, 700.000],
     ["met4", 2030.060, 900.000],
     ["met4", 2080.060, 100.000],
-    ["met4", 2080.060, 1500.000],
     ["met4", 2080.060, 300.000],
     ["met4", 2080.060, 500.000],
     ["met4", 2080.060, 700.000],
     ["met4", 2080.060, 900.000],
-    ["met4", 2130.060, 1500.000],
+    ["met4", 2130.060, 100.000],
+    ["met4", 2130.060, 300.000],
     ["met4", 2130.060, 500.000],
     ["met4", 2130.060, 700.000],
     ["met4", 2130.060, 900.000],
-    ["met4", 2180.060, 1500.000],
     ["met4", 2180.060, 500.000],
     ["met4", 2180.060, 700.000],
     ["met4", 2180.060, 900.000],
-    ["met4", 2230.060, 1500.000],
     ["met4", 2230.060, 500.000],
     ["met4", 2230.060, 700.000],
     ["met4", 2230.060, 900.000],
-    ["met4", 2280.060, 1500.000],
     ["met4", 2280.060, 500.000],
     ["met4", 2280.060, 700.000],
     ["met4", 2280.060, 900.000],
     ["met4", 230.060, 1100.000],
     ["met4", 230.060, 1300.000],
     ["met4", 230.060, 1500.000],
+    ["met4", 230.060, 2100.000],
     ["met4", 230.060, 500.000],
     ["met4", 230.060, 700.000],
     ["met4", 230.060, 900.000],
-    ["met4", 2330.060, 1500.000],
     ["met4", 2330.060, 500.000],
     ["met4", 2330.060, 700.000],
     ["met4", 2330.060, 900.000],
-    ["met4", 2380.060, 1500.000],
     ["met4", 2380.060, 500.000],
     ["met4", 2380.060, 700.000],
     ["met4", 2380.060, 900.000],
-    ["met4", 2430.060, 1100.000],
-    ["met4", 2430.060, 1300.000],
-    ["met4", 2430.060, 1500.000],
     ["met4", 2430.060, 500.000],
     ["met4", 2430.060, 700.000],
     ["met4", 2430.060, 900.000],
+    ["met4", 2480.060, 1100.000],
+    ["met4", 2480.060, 1300.000],
     ["met4", 2480.060, 1500.000],
     ["met4", 2480.060, 500.000],
+    ["met4", 2480.060, 700.000],
+    ["met4", 2480.060, 900.000],
     ["met4", 2530.060, 1500.000],
     ["met4", 2530.060, 500.000],
     ["met4", 2580.060, 1500.000],
     ["met4", 2580.060, 500.000],
-    ["met4", 2630.060, 100.000],
     ["met4", 2630.060, 1500.000],
-    ["met4", 2630.060, 300.000],
     ["met4", 2630.060, 500.000],
+    ["met4", 2680.060, 100.000],
     ["met4", 2680.060, 1500.000],
+    ["met4", 2680.060, 300.000],
     ["met4", 2680.060, 500.000],
     ["met4", 2730.060, 1500.000],
     ["met4", 2730.060, 500.000],
@@ -720,6 +767,7 @@ sources.VGND = [
     ["met4", 280.060, 1100.000],
     ["met4", 280.060, 1300.000],
     ["met4", 280.060, 1500.000],
+    ["met4", 280.060, 2100.000],
     ["met4", 280.060, 500.000],
     ["met4", 280.060, 700.000],
     ["met4", 280.060, 900.000],
@@ -750,41 +798,48 @@ sources.VGND = [
     ["met4", 3080.060, 500.000],
     ["met4", 3130.060, 1500.000],
     ["met4", 3130.060, 500.000],
-    ["met4", 3180.060, 100.000],
-    ["met4", 3180.060, 1100.000],
-    ["met4", 3180.060, 1300.000],
     ["met4", 3180.060, 1500.000],
-    ["met4", 3180.060, 300.000],
     ["met4", 3180.060, 500.000],
-    ["met4", 3180.060, 700.000],
-    ["met4", 3180.060, 900.000],
+    ["met4", 3230.060, 100.000],
+    ["met4", 3230.060, 1100.000],
+    ["met4", 3230.060, 1300.000],
+    ["met4", 3230.060, 1500.000],
+    ["met4", 3230.060, 300.000],
+    ["met4", 3230.060, 500.000],
+    ["met4", 3230.060, 700.000],
+    ["met4", 3230.060, 900.000],
     ["met4", 330.060, 1100.000],
     ["met4", 330.060, 1300.000],
     ["met4", 330.060, 1500.000],
+    ["met4", 330.060, 2100.000],
     ["met4", 330.060, 500.000],
     ["met4", 330.060, 700.000],
     ["met4", 330.060, 900.000],
     ["met4", 380.060, 1100.000],
     ["met4", 380.060, 1300.000],
     ["met4", 380.060, 1500.000],
+    ["met4", 380.060, 2100.000],
     ["met4", 380.060, 500.000],
     ["met4", 380.060, 700.000],
     ["met4", 380.060, 900.000],
     ["met4", 430.060, 1100.000],
     ["met4", 430.060, 1300.000],
     ["met4", 430.060, 1500.000],
+    ["met4", 430.060, 2100.000],
     ["met4", 430.060, 500.000],
     ["met4", 430.060, 700.000],
     ["met4", 430.060, 900.000],
     ["met4", 480.060, 1100.000],
     ["met4", 480.060, 1300.000],
     ["met4", 480.060, 1500.000],
+    ["met4", 480.060, 2100.000],
     ["met4", 480.060, 500.000],
     ["met4", 480.060, 700.000],
     ["met4", 480.060, 900.000],
     ["met4", 530.060, 1100.000],
     ["met4", 530.060, 1300.000],
     ["met4", 530.060, 1500.000],
+    ["met4", 530.060, 2100.000],
     ["met4", 530.060, 500.000],
     ["met4", 530.060, 700.000],
     ["met4", 530.060, 900.000],
@@ -793,6 +848,7 @@ sources.VGND = [
     ["met4", 580.060, 1500.000],
     ["met4", 580.060, 1700.000],
     ["met4", 580.060, 1900.000],
+    ["met4", 580.060, 2100.000],
     ["met4", 580.060, 500.000],
     ["met4", 580.060, 700.000],
     ["met4", 580.060, 900.000],
@@ -801,6 +857,7 @@ sources.VGND = [
     ["met4", 630.060, 1500.000],
     ["met4", 630.060, 1700.000],
     ["met4", 630.060, 1900.000],
+    ["met4", 630.060, 2100.000],
     ["met4", 630.060, 500.000],
     ["met4", 630.060, 700.000],
     ["met4", 630.060, 900.000],
@@ -809,6 +866,7 @@ sources.VGND = [
     ["met4", 680.060, 1500.000],
     ["met4", 680.060, 1700.000],
     ["met4", 680.060, 1900.000],
+    ["met4", 680.060, 2100.000],
     ["met4", 680.060, 500.000],
     ["met4", 680.060, 700.000],
     ["met4", 680.060, 900.000],
@@ -817,6 +875,7 @@ sources.VGND = [
     ["met4", 730.060, 1500.000],
     ["met4", 730.060, 1700.000],
     ["met4", 730.060, 1900.000],
+    ["met4", 730.060, 2100.000],
     ["met4", 730.060, 500.000],
     ["met4", 730.060, 700.000],
     ["met4", 730.060, 900.000],
@@ -836,30 +895,35 @@ sources.VGND = [
     ["met4", 80.060, 1100.000],
     ["met4", 80.060, 1300.000],
     ["met4", 80.060, 1500.000],
+    ["met4", 80.060, 2100.000],
     ["met4", 80.060, 500.000],
     ["met4", 80.060, 700.000],
     ["met4", 80.060, 900.000],
     ["met4", 830.060, 1100.000],
     ["met4", 830.060, 1300.000],
     ["met4", 830.060, 1500.000],
+    ["met4", 830.060, 2100.000],
     ["met4", 830.060, 500.000],
     ["met4", 830.060, 700.000],
     ["met4", 830.060, 900.000],
     ["met4", 880.060, 1100.000],
     ["met4", 880.060, 1300.000],
     ["met4", 880.060, 1500.000],
+    ["met4", 880.060, 2100.000],
     ["met4", 880.060, 500.000],
     ["met4", 880.060, 700.000],
     ["met4", 880.060, 900.000],
     ["met4", 930.060, 1100.000],
     ["met4", 930.060, 1300.000],
     ["met4", 930.060, 1500.000],
+    ["met4", 930.060, 2100.000],
     ["met4", 930.060, 500.000],
     ["met4", 930.060, 700.000],
     ["met4", 930.060, 900.000],
     ["met4", 980.060, 1100.000],
     ["met4", 980.060, 1300.000],
     ["met4", 980.060, 1500.000],
+    ["met4", 980.060, 2100.000],
     ["met4", 980.060, 500.000],
     ["met4", 980.060, 700.000],
     ["met4", 980.060, 900.000],
