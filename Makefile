@@ -27,14 +27,14 @@ define stage
 		|| { tail -20 $(basename $3).log; exit 1; }
 endef
 
-readme-picture: doc/images/placed.png
+readme-picture: doc/images/layout.png
 
 .PHONY: model-check readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
-	clock-tree global-route route final gds \
+	clock-tree global-route route final gds layout-picture \
 	picture power-sources early floorplan-check floorplan-check-bad utilization utilization-bad clock-report \
-	clock-report-bad ci clean-flow
+	clock-report-bad ci signoff clean-flow
 
-all: place routability picture floorplan-check
+all: gds picture floorplan-check
 
 # macro views for the flow's run time
 $(VIEWS)/stamp: flow/macro_views.py
@@ -126,10 +126,15 @@ $(REPORTS)/placed.png: $(PLACED).odb flow/image.tcl
 	env MACRO_VIEWS=$(VIEWS) IMAGE_DEF=$(PLACED).def IMAGE_OUT=$@ IMAGE_CONGESTION=$(REPORTS)/placed_rudy.png \
 		IMAGE_WIDTH=1600 $(DRAW_LAYOUT) flow/image.tcl > $(LAYOUT)/image.log 2>&1 || { tail -20 $(LAYOUT)/image.log; exit 1; }
 
-# the README's small picture, committed: the placed picture scaled down
-doc/images/placed.png: $(REPORTS)/placed.png
+# picture of the routed layout, drawn from the GDS
+layout-picture: $(REPORTS)/layout.png
+$(REPORTS)/layout.png: $(FINAL).gds flow/gds_image.py
+	$(PYTHON_EXE) flow/gds_image.py --gds $< --out $@
+
+# the README's small picture, committed: the layout picture scaled down
+doc/images/layout.png: $(REPORTS)/layout.png
 	@mkdir -p doc/images
-	convert $< -resize 640x512 $@
+	convert $< -resize 640x640 $@
 
 # IR-drop feed points for the sign-off configuration, from the met4 supply pins of the grid
 power-sources: $(LAYOUT)/2_pdn.odb flow/power_sources.tcl
@@ -143,9 +148,9 @@ power-sources: $(LAYOUT)/2_pdn.odb flow/power_sources.tcl
 early: $(PLACED).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED).def
 
-# floorplan and scan targets of the placed design
-floorplan-check: $(PLACED).odb
-	python3 scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings.tcl --views $(VIEWS)
+# floorplan, scan and layer targets of the routed design
+floorplan-check: $(FINAL).v
+	python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.tcl --views $(VIEWS)
 
 # the same check must refuse a deliberately bad floorplan, for the faults planted in it
 floorplan-check-bad: $(VIEWS)/stamp
@@ -253,12 +258,27 @@ equivalence-bad: $(NETLIST_EQ) $(REFERENCE_V) $(NETLIST)
 	@echo "equivalence check refused the netlist with a changed gate, as it must"
 
 # continuous integration: the sign-off command's quick groups, then the flow and its checks
+CI_SIGNOFF = build/signoff/ci
+LAYOUT_CHECKS = placement,macros,grid,routing,antenna,parasitics,slack,electrical,sdc,constrained,exceptions
+
 ci: floorplan-check-bad utilization-bad model-check
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) place routability picture
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF)/function
+	$(MAKE) gds picture layout-picture
 	$(MAKE) early
-	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check utilization
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(LAYOUT_CHECKS) -j 8 --out $(CI_SIGNOFF)/layout
+	$(MAKE) clock-report PARASITICS=$(CI_SIGNOFF)/layout/parasitics
 	$(MAKE) clock-report-bad
+	$(MAKE) equivalence equivalence-bad
+	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad
+
+# the whole sign-off from this checkout, then the project's own checks on the same layout; a failure of
+# the command is reported after the own checks have run
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim || status=1; \
+	exit $$status
 
 # the reference model's self-test, which also replays every generated case
 model-check:

@@ -3,6 +3,10 @@
 source flow/open.tcl
 
 set reports $::env(STAGE_REPORTS)
+
+# Each switching port drives one buffer of its own, so no port meets logic directly. Clock ports get the
+# tree's root buffer instead, and scan_en and scan_mode, held by case analysis, get none here.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

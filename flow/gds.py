@@ -53,6 +53,10 @@ def main():
             sys.exit(f"gds: {path} is missing")
         layout.read(path, merge)
 
+    # The libraries bring every cell they hold; only the top's own hierarchy stays.
+    for index in [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
+        layout.prune_cell(index, -1)
+
     # Every cell that the top places must now have a layout of its own.
     empty = sorted({layout.cell(index).name for index in top.called_cells()
                     if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")})
@@ -71,7 +75,7 @@ def main():
             copied += 1
 
     layout.write(args.out)
-    print(f"gds: {args.out}, top {top.name}, {len(list(top.each_inst()))} instances, "
+    print(f"gds: {args.out}, top {top.name}, {len(list(top.each_inst()))} instances, {layout.cells()} cells, "
           f"{copied} pin shapes copied to the drawing purpose")
 
 
