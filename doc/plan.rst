@@ -20,6 +20,11 @@ design, and no budgets between levels are needed. The six lanes would be the
 natural hardened partition, but they are placed and timed with the banks that
 feed them.
 
+The RTL is frozen at commit b6d977c, the last change to ``rtl/``, which the
+first routed layout and its full sign-off run were built from. From there on
+an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and the change names it.
+
 
 Normal operation
 ----------------
@@ -725,8 +730,14 @@ Floorplan
 The bounding box is about 3,200 by 2,560 um. The modem notch takes the
 north-east 45% of the width (1,440 um) and 40% of the height (1,024 um), so
 the L has about 6.72 mm2. With 2.77 mm2 of SRAM and about 1.0 mm2 of cells
-that is 56% utilization. The outline is fixed at RTL freeze from the
-measured cell area.
+that is 56% utilization. At RTL freeze the outline was fixed from the
+measured cell area: a box of 3,260 by 2,610 um (8,508,600 um2) less the
+north-east notch of 1,467 by 1,044 um, which leaves an L of 6,977,052 um2.
+The core keeps 5 um inside the die, so the core of the L has 6,930,982 um2.
+The layout database keeps the box as its die, because not every step of the
+flow takes a polygon, and closes the notch to cells and to wires on met1 to
+met4. The sign-off command's die and core areas are therefore those of the
+box, and utilization of the L is measured by the project's own script.
 
 The data flow runs from the inner corner of the L, where the tone pins
 arrive, to the west edge, where results leave. The FIFO, intake and checker
@@ -748,3 +759,46 @@ the supply pins are the met4 straps. The chip's met5 straps are assumed every
 200 um, and their crossings with the met4 pins are the feed points for IR
 drop. Static drop stays within 3% per rail with 6 mW on each 512x32 macro and
 5 mW on each other macro.
+
+
+Clock trees
+-----------
+
+Each clock gets its own tree from its port, built after placement at the
+slow corner with clkbuf_4, clkbuf_8 and clkbuf_16 cells. The tree aims at
+0.25 ns of slew at the register clock pins at ss_100C_1v60, which keeps the
+typical-corner slew under the 150 ps that sign-off allows, and at 0.2 ns of
+skew. The SRAM clock pins are sinks of the ``eng_clk`` register tree, so
+the read-data flop at each macro sees the same edge as the macro. The clock
+gates of the lanes, the IFFT and the window drive subtrees that are balanced
+against the ungated branches.
+
+Once the trees stand, the SDC is read again with the tree built. Port delays
+then count from the mean clock arrival at the registers of each clock, and
+timing repair (setup at the slow corner, hold at both) runs against the
+propagated clocks, spending some skew on purpose where a path needs it.
+
+Skew and insertion delay of each clock are measured at every corner and in
+both modes on the routed layout. Skew at the registers may reach a tenth of
+the period, the share that the tree builder may spend on purpose, because
+the sign-off's slack at every corner already judges what skew does to each
+path. Insertion delay costs the ports nothing, since their budgets count
+from the mean arrival, but the 5% derates act on the whole of it. A limit of
+6.0 ns at every corner keeps that cost at one side of a path to 0.3 ns, the
+size of the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - skew at the registers
+     - insertion delay
+   * - ``eng_clk``
+     - 1.0 ns
+     - 6.0 ns
+   * - ``hclk``
+     - 2.0 ns
+     - 6.0 ns
+   * - ``mdm_clk``
+     - 3.1 ns
+     - 6.0 ns
