@@ -25,7 +25,7 @@ proc below {path} {
 }
 
 set work [real $::env(EQ_WORK)]
-set folder $::env(EQ_FOLDER)
+set folder [file normalize $::env(EQ_FOLDER)]
 set budget $::env(EQ_BUDGET)
 
 # libraries as for synthesis
