@@ -14,6 +14,7 @@ REPORTS = $(BUILD)/reports
 NETLIST = $(SYNTH)/$(TOP).v
 PLACED = $(LAYOUT)/6_detail_place
 ROUTED = $(LAYOUT)/9_route
+ECO = $(LAYOUT)/10_eco
 FINAL = $(LAYOUT)/final
 PYTHON_EXE ?= python3
 
@@ -30,7 +31,7 @@ endef
 readme-picture: doc/images/layout.png
 
 .PHONY: model-check readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
-	clock-tree global-route route final gds layout-picture \
+	clock-tree global-route route eco final gds layout-picture \
 	picture power-sources early floorplan-check floorplan-check-bad utilization utilization-bad clock-report \
 	clock-report-bad ci signoff clean-flow
 
@@ -102,10 +103,17 @@ $(ROUTED).odb: $(LAYOUT)/8_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMO
 	$(call stage,flow/detail_route.tcl,$<,$@,CLOCK_TREE_BUILT=1)
 	$(ROUTE_SUMMARY) $(basename $@).log
 
-# the routed netlist, extracted timing and final reports; the routed DEF is the sign-off's layout
+# repair of the routed design on its extracted wires, with an incremental route
+eco: $(ECO).odb
+$(ECO).odb: $(ROUTED).odb flow/eco.tcl $(LAYOUT_COMMON)
+	$(call stage,flow/eco.tcl,$<,$@,CLOCK_TREE_BUILT=1)
+	$(ROUTE_SUMMARY) $(basename $@).log
+	grep -h "eco round" $(basename $@).log
+
+# the routed netlist, extracted timing and final reports; the repaired DEF is the sign-off's layout
 final: $(FINAL).v
-$(FINAL).v: $(ROUTED).odb flow/finish.tcl $(LAYOUT_COMMON)
-	cp $(ROUTED).def $(FINAL).def
+$(FINAL).v: $(ECO).odb flow/finish.tcl $(LAYOUT_COMMON)
+	cp $(ECO).def $(FINAL).def
 	$(call stage,flow/finish.tcl,$<,$@,CLOCK_TREE_BUILT=1)
 	cat $(REPORTS)/final_slack.rpt
 

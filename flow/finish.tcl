@@ -11,7 +11,8 @@ write_verilog -include_pwr_gnd $out.pg.v
 check_placement -verbose
 report_design_area > $reports/final_area.rpt
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# Extraction at maximum RC with the kit's calibre rules, as the sign-off takes them for the slow corner
+extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 write_spef $out.spef
 report_worst_slack -max -digits 3 > $reports/final_slack.rpt
 report_worst_slack -min -digits 3 >> $reports/final_slack.rpt

@@ -15,8 +15,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/groute_slack_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/groute_slack_before_repair.rpt
 report_tns -digits 3 >> $reports/groute_slack_before_repair.rpt
+# Slew and load keep a margin here, since the drawn wires come out longer than the global routes.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

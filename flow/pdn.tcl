@@ -128,17 +128,27 @@ proc try_window {side net ring0 ring1 y0 y1 box width height flip_x flip_y} {
     set xa [expr {min($inner, $outward < 0 ? $x0 : $x1)}]
     set xb [expr {max($inner, $outward < 0 ? $x0 : $x1)}]
 
-    # No met3 may come near, of either net: a strap of the same net beside it breaks the spacing rule,
-    # and one across it has a via of its own at the met4 strap already.
+    # No met3 may come near, of either net, with one exception. A pad of the same net under the met4
+    # strap, where a rail's via stack meets it, already has a via3 up to the strap; a strap that covers
+    # the pad whole is joined through that via and puts none of its own beside it. Any other met3 breaks
+    # the spacing rule, or brings a via that would meet this one.
+    set strap_via 1
     foreach strap $straps3 {
         lassign $strap strap_net sx0 sy0 sx1 sy1
-        if {$sx1 + $keep > $xa && $sx0 - $keep < $xb && $sy1 + $keep > $y - $half && $sy0 - $keep < $y + $half} {
-            return 0
+        if {!($sx1 + $keep > $xa && $sx0 - $keep < $xb && $sy1 + $keep > $y - $half && $sy0 - $keep < $y + $half)} {
+            continue
         }
+        if {$strap_net eq $net && $sx0 >= $x0 && $sx1 <= $x1 && $sy0 >= $y - $half && $sy1 <= $y + $half} {
+            set strap_via 0
+            continue
+        }
+        return 0
     }
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
     odb::dbSBox_create $wire $met3 $xa [expr {$y - $half}] $xb [expr {$y + $half}] STRIPE
-    odb::dbSBox_create $wire $via [expr {round($middle)}] $y STRIPE
+    if {$strap_via} {
+        odb::dbSBox_create $wire $via [expr {round($middle)}] $y STRIPE
+    }
     odb::dbSBox_create $wire $via $ring $y STRIPE
     lappend straps3 [list $net $xa [expr {$y - $half}] $xb [expr {$y + $half}]]
     return 1

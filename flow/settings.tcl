@@ -29,7 +29,7 @@ set south_pin_layer met2
 set rail_width 0.48
 set strap_width 1.6
 set strap_spacing 1.7
-set met4_strap_pitch 50.0
+set met4_strap_pitch 40.0
 set met3_strap_pitch 60.0
 set chip_met5_pitch 200.0
 
@@ -62,6 +62,10 @@ set hold_margin 0.10
 # 0.3 to 0.15 left 10,434 tracks of overflow (run 006), where the full capacity had almost none.
 set routing_adjustments {}
 
+# repair on the global routes: share of each slew and capacitance limit kept in hand, in percent
+set route_slew_margin 20
+set route_cap_margin 20
+
 # antenna repair, decap and fill
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
@@ -69,3 +73,10 @@ set filler_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+
+# ECO on the routed design: share of each slew and capacitance limit kept in hand, in percent, and the
+# setup slack to aim for in ns
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.05
+set eco_rounds 2
