@@ -4,9 +4,42 @@ source flow/open.tcl
 
 set reports $::env(STAGE_REPORTS)
 
-# Each switching port drives one buffer of its own, so no port meets logic directly. Clock ports get the
-# tree's root buffer instead, and scan_en and scan_mode, held by case analysis, get none here.
+# Each port drives one buffer of its own, so no port meets logic directly. Clock ports get the tree's
+# root buffer instead.
 buffer_ports
+
+# buffer_ports leaves out inputs that it takes for resets or constants, so those get their buffer here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match sky130_fd_sc_hd__buf_* [$master getName]]} continue
+    set stem [string map [list "\[" _ "\]" _] [$term getName]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [$net getName] -buffer_name ${stem}_buffer -net_name ${stem}_buffered
+}
+
+# The port nets keep just their buffer. Timing repair would otherwise move a late load, such as a reset
+# synchronizer behind its port's bound, back onto the port net (run 008).
+set kept 0
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] != 1} continue
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match sky130_fd_sc_hd__buf_* [$master getName]]} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+puts "port buffers: $kept port nets kept as they are"
+
 estimate_parasitics -placement
 repair_design
 
