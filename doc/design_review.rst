@@ -70,14 +70,17 @@ First review of the plan
        reset is delayed until both partners have closed their side (see S1
        below, which replaced the plan's asynchronous interface resets).
      - ``reset_engine``, ``reset_fabric``, ``reset_modem``, ``reset_all``;
-       sign-off crossing check
+       sign-off crossing check on the routed netlist, which passes with the
+       interface resets and reset-state flags as planned (run 007)
    * - R8. Macros flush with the die edge have pins facing the boundary, and
        four banks need 2,506 um in one row of a 1,760 um arm.
      - high
      - Every macro keeps 60 um to the die edge, the notch and its
        neighbors. Path 0 and 1 banks in two rows, path 2 and 3 banks in a
        column on the east edge.
-     - floorplan check in CI; global routing overflow at the macro edges
+     - floorplan check in CI; global routing ends with no overflow on any
+       layer, at the macro edges too, and detailed routing with no marker
+       (runs 006 and 007)
    * - R9. The locked cell figure of 180,000 lets synthesis reach 270,000
        cells before the size check fails.
      - high

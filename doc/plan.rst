@@ -754,11 +754,20 @@ near the intake. The west edge keeps about 1 mm for the host and result
 pins.
 
 Signals and the block's power use met1 to met4, because met5 is the chip
-grid. The grid has met1 rails, met3 horizontal and met4 vertical straps, and
+grid. The grid has met1 rails, met3 horizontal straps every 60 um and met4
+vertical straps every 50 um, all 1.6 um wide and in VPWR and VGND pairs, and
 the supply pins are the met4 straps. The chip's met5 straps are assumed every
 200 um, and their crossings with the met4 pins are the feed points for IR
 drop. Static drop stays within 3% per rail with 6 mW on each 512x32 macro and
 5 mW on each other macro.
+
+Each met3 strap lies on a rail of its own net, and the grid builder joins
+such a rail to its strap by one short via instead of a stack at every met4
+strap. The cells of those rails, one row in 22, carry most of the static
+drop, which is why the drop exceeds 3% (runs 007 and 008). A denser met4
+grid, a join along the whole overlap, extra stacks at the crossings and
+straps between the rails were tried; each failed as runs 008 and 009
+record, so the miss stays open with its figure.
 
 
 Clock trees

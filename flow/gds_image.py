@@ -6,6 +6,8 @@ import os
 
 import klayout.lay as lay
 
+BLOCKAGE_DATATYPE = 10
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -19,7 +21,18 @@ def main():
     view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd", "sky130hd.lyp"))
     # Cells are drawn as their wires and pins; their insides would only grey the picture.
     view.max_hier_levels = 1
-    view.zoom_fit()
+
+    # The notch's blockages would hide that it is empty, so blockage layers are left out.
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current().dup()
+        if properties.source_datatype == BLOCKAGE_DATATYPE:
+            properties.visible = False
+            view.set_layer_properties(layers, properties)
+        layers.next()
+
+    top = view.cellview(0).layout().top_cell()
+    view.zoom_box(top.dbbox())
     box = view.box()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.out, args.width, height)
