@@ -775,9 +775,9 @@ Clock trees
 
 Each clock gets its own tree from its port, built after placement at the
 slow corner with clkbuf_4, clkbuf_8 and clkbuf_16 cells. The tree aims at
-0.25 ns of slew at the register clock pins at ss_100C_1v60, which keeps the
-typical-corner slew under the 150 ps that sign-off allows, and at 0.2 ns of
-skew. The SRAM clock pins are sinks of the ``eng_clk`` register tree, so
+0.22 ns of slew at the register clock pins at ss_100C_1v60, which keeps the
+typical-corner slew under the 150 ps that sign-off allows (an aim of
+0.25 ns left 16 pins at 151 ps), and at 0.2 ns of skew. The SRAM clock pins are sinks of the ``eng_clk`` register tree, so
 the read-data flop at each macro sees the same edge as the macro. The clock
 gates of the lanes, the IFFT and the window drive subtrees that are balanced
 against the ungated branches.

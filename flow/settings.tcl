@@ -51,7 +51,9 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 24
 set clock_cluster_diameter 60
 set clock_max_skew 0.20
-set clock_max_slew 0.25
+# The register clock pins may see 150 ps at the typical corner. An aim of 0.25 ns at ss left 16 pins at
+# 151 ps there (run 009), so the tree aims at 0.22 ns.
+set clock_max_slew 0.22
 
 
 # timing repair after the tree: setup at the slow corner, hold at both
