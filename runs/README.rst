@@ -1,11 +1,14 @@
 Runs
 ====
 
-One row per run that decided something. Timing is eng_clk at ss_100C_1v60
-after placement, from the flow's own estimate (placement parasitics), not
-from sign-off. Area is the cell area with taps, without the 2.77 mm2 of
-SRAM. Hold, overflow and DRC are not measured before the clock tree and
-routing.
+One row per run that decided something. Up to run 005, timing is eng_clk
+at ss_100C_1v60 after placement, from the flow's own estimate (placement
+parasitics), and area is the cell area with taps. From run 006 on, WNS and
+hold are the sign-off command's worst over both modes and all three corners
+on extracted parasitics, and area is its cell area without taps, fill and
+decap; both leave out the 2.77 mm2 of SRAM. Overflow is that of the kept
+global route, and DRC counts the router's markers and then the KLayout
+deck's.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +70,66 @@ routing.
      - 1.30
      - 58.8%
 
+   * - 006 (first route)
+     - a5ba84e
+     - GDS, sign-off without its DRC result
+     - +0.222
+     - 0
+     - +0.098
+     - 0
+     - router 0 (1,460 before the grid fix)
+     - 113,367
+     - 1.29
+     - 59.5%
+   * - 007 (port buffers)
+     - a352cb1
+     - GDS, full sign-off: FAIL (IR, slew, record)
+     - +0.251
+     - 0
+     - +0.099
+     - 0
+     - router 0, deck 0
+     - 112,463
+     - 1.30
+     - 59.7%
+   * - 008 (ECO, 40 um met4)
+     - 8b271db
+     - GDS, sign-off up to IR: FAIL (IR, port buffers)
+     - slack passes, figure not written
+     - 0
+     - slack passes
+     - 0
+     - router 0, deck not run
+     - not written
+     - not written
+     - not measured
+   * - 009 (reset port buffers, 50 um met4)
+     - 7a49057
+     - GDS, sign-off up to LVS: FAIL (clock-pin slew, IR)
+     - slack passes, figure not written
+     - 0
+     - slack passes
+     - 0
+     - router 0, deck not run
+     - not written
+     - not written
+     - 59.7%
+   * - 010 (clock slew 0.22 ns)
+     - 63e9f20
+     - GDS, full sign-off recorded: OPEN (IR)
+     - +0.276
+     - 0
+     - +0.098
+     - 0
+     - router 0, deck 0
+     - 114,139
+     - 1.30
+     - 59.7%
+
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
-``005_two_path_sequencer.rst``.
+``005_two_path_sequencer.rst``, ``006_first_route.rst``,
+``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
+``009_reset_port_buffers.rst``, ``010_clock_slew.rst``. ``signoff.csv``
+is written by ``signoff run --record`` (run 010) and holds the figures that
+later sign-off runs are compared with.
