@@ -1,4 +1,4 @@
-# Foreshore-PBR: synthesis, floorplan and placement, pictures and checks
+# Foreshore-PBR: synthesis, layout to GDS, sign-off, pictures and the project's own checks
 
 include tools/flow.mk
 
