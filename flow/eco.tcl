@@ -4,12 +4,11 @@
 source flow/open.tcl
 
 set reports $::env(STAGE_REPORTS)
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Slew, load and setup are judged on the wires as drawn, at the slow corner's maximum RC.
 proc judge {name} {
-    global reports rules
-    extract_parasitics -for_timing -ext_model_file $rules
+    global reports max_rc_rules
+    extract_parasitics -for_timing -ext_model_file $max_rc_rules
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_$name.rpt
     report_worst_slack -max -digits 3 > $reports/eco_slack_$name.rpt
     report_worst_slack -min -digits 3 >> $reports/eco_slack_$name.rpt
@@ -37,8 +36,10 @@ judge before
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_round
     judge round_$round
-    puts "eco round $round: [string map {\n { }} [string trim [read [set channel [open $reports/eco_slack_round_$round.rpt]]]]]"
+    set channel [open $reports/eco_slack_round_$round.rpt]
+    set summary [string map {\n { }} [string trim [read $channel]]]
     close $channel
+    puts "eco round $round: $summary"
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 check_placement -verbose

@@ -11,8 +11,7 @@ write_verilog -include_pwr_gnd $out.pg.v
 check_placement -verbose
 report_design_area > $reports/final_area.rpt
 
-# Extraction at maximum RC with the kit's calibre rules, as the sign-off takes them for the slow corner
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+extract_parasitics -for_timing -ext_model_file $max_rc_rules
 write_spef $out.spef
 report_worst_slack -max -digits 3 > $reports/final_slack.rpt
 report_worst_slack -min -digits 3 >> $reports/final_slack.rpt

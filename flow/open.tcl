@@ -39,6 +39,9 @@ if {$::clock_tree_built} {
 # Wires take the platform's per-layer values, which are nominal; maximum RC comes with extraction at sign-off.
 source $platform/setRC.tcl
 
+# Routed stages extract at maximum RC with the kit's calibre rules, as the sign-off does for the slow corner.
+set max_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # A stage that starts from the netlist sets the layers once it has made the tracks.
 if {[string match *.odb $::env(STAGE_IN)]} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
