@@ -94,3 +94,12 @@ load_ff = 20.0
 figure = "procedure_cycles_to_budget"
 value = "bench_procedure_cycles / (68000 / bench_lanes + 2200)"
 max = 1.05
+
+# Outline, fixed at RTL freeze. The L around the modem notch (45% of the width by 40% of the
+# height) stays within 7 mm2, so its bounding box, which is the die that sign-off measures,
+# stays within 7,000,000 / (1 - 0.45 * 0.40) = 8,536,585 um2. At the measured 4.14 mm2 of cells,
+# taps and SRAM, 56% utilization would need an L of about 7.4 mm2, above that bound; utilization
+# of the L is measured by the project's own script.
+[[goal]]
+figure = "die_area_um2"
+max = 8536585
