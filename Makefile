@@ -354,3 +354,20 @@ reset-sim-bad:
 	grep -q "^reset-sim: fail: netlist, hreadyout is x at" $(BUILD_SIM)/bad/reset_sim.log
 	grep -q "1 of [0-9]* received bits are unknown" $(BUILD_SIM)/bad/reset_sim.log
 	@echo "reset-sim refused the netlist with two registers out of reset, as it must"
+
+# Static drop of a layout before routing, to judge a power grid with the instance powers and feed points
+# of an earlier sign-off run: make drop-study DROP_DB=... [DROP_FROM=build/signoff/foreshore_pbr]
+DROP_DB ?= $(PLACED).odb
+DROP_FROM ?= build/signoff/$(TOP)
+DROP_DIR = $(REPORTS)/drop
+.PHONY: drop-study
+drop-study:
+	@mkdir -p $(DROP_DIR)
+	for net in VPWR VGND; do \
+		python3 scripts/drop_inputs.py --config signoff/$(TOP).toml --ir-script $(DROP_FROM)/ir/$$net.tcl --net $$net \
+			--feeds $(DROP_DIR)/$$net.feeds --power $(DROP_DIR)/$$net.power || exit 1; \
+		env STAGE_IN=$(DROP_DB) DROP_NET=$$net DROP_POWER=$(DROP_DIR)/$$net.power DROP_FEEDS=$(DROP_DIR)/$$net.feeds \
+			DROP_OUT=$(DROP_DIR)/$$net.voltage.csv $(PLACE_AND_ROUTE) flow/drop_study.tcl > $(DROP_DIR)/$$net.log 2>&1 \
+			|| { tail -5 $(DROP_DIR)/$$net.log; exit 1; }; \
+		grep -h "Worstcase IR drop\|Percentage drop" $(DROP_DIR)/$$net.log || exit 1; \
+	done

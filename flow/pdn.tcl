@@ -1,4 +1,4 @@
-# Power grid: met1 rails, met3 and met4 straps, met4 straps as the supply pins
+# Power grid: met1 rails and met4 straps, met4 straps as the supply pins
 
 source flow/open.tcl
 
@@ -14,27 +14,14 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # core grid
-# The met4 straps are the block's supply pins, where the chip's met5 straps will land on them.
-# Each met3 strap lies on a rail of its own net, so no rail is cut off from the met4 straps above it:
-# the pitch is a whole number of row pairs, and the two straps of a pair are one row apart. A small
-# via joins each strap piece to its rail, which the grid builder needs in the channels between macros.
-set row [lindex [[ord::get_db_block] getRows] 0]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
-set first_row [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
-set met3_pitch [expr {round($met3_strap_pitch / (2 * $row_height)) * 2 * $row_height}]
-set met3_offset [expr {$first_row - $core_margin + $row_height - $strap_width / 2 + $met3_pitch / 2}]
-set met3_offset [expr {$met3_offset - floor($met3_offset / (2 * $row_height)) * 2 * $row_height + \
-                       floor($met3_pitch / 2 / (2 * $row_height)) * 2 * $row_height}]
+# The met4 straps are the block's supply pins, where the chip's met5 straps will land on them. Every met1
+# rail gets a full via stack at each met4 strap of its net, so no horizontal met3 strap is laid: one
+# lying on a rail of its own net took that rail's stacks away and left the worst drop of the block.
 define_pdn_grid -name core -voltage_domains CORE -pins met4
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing $strap_spacing -pitch $met4_strap_pitch \
     -offset [expr {$met4_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer met3 -width $strap_width -spacing [expr {$row_height - $strap_width}] \
-    -pitch $met3_pitch -offset $met3_offset
-add_pdn_connect -grid core -layers {met1 met3} -max_columns 4
 add_pdn_connect -grid core -layers {met1 met4}
-add_pdn_connect -grid core -layers {met3 met4}
 
 # SRAM rings
 # The kit's LEF closes each SRAM's supply rings behind obstructions on met1 to met4, so the grid builder
@@ -51,6 +38,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
+set dbu [$block getDbUnitsPerMicron]
 set half [expr {round($strap_width * $dbu / 2)}]
 # other met3 is kept at the layer's spacing and a fifth of a micron more
 set keep [expr {[$met3 getSpacing] + round(0.2 * $dbu)}]

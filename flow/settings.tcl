@@ -30,7 +30,6 @@ set rail_width 0.48
 set strap_width 1.6
 set strap_spacing 1.7
 set met4_strap_pitch 50.0
-set met3_strap_pitch 60.0
 set chip_met5_pitch 200.0
 
 # placement
