@@ -191,7 +191,7 @@ utilization-bad: $(VIEWS)/stamp
 	! python3 scripts/measure_utilization.py --def tests/cases/floorplan_bad/bad.def --settings flow/settings.tcl \
 		--views $(VIEWS) --pending /dev/null > $(BUILD)/utilization_bad.log 2>&1
 	cat $(BUILD)/utilization_bad.log
-	grep -q "UTILIZATION FAULT: utilization of the L is .*, outside 56 +- 4%" $(BUILD)/utilization_bad.log
+	grep -q "UTILIZATION FAULT: utilization of the L is .*, not the specified 56%" $(BUILD)/utilization_bad.log
 	@echo "utilization measurement refused the bad floorplan, as it must"
 
 # One timing session: $(call clock_session,def,corner,mode,parasitics,pending,output stem)

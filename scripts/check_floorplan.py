@@ -132,9 +132,8 @@ def areas(design, sizes, settings):
 
 def utilization_fault(figures, settings):
     target = float(settings["target_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
-    if abs(figures["utilization"] - target) > tolerance:
-        return "utilization of the L is %.1f%%, outside %.0f +- %.0f%%" % (figures["utilization"], target, tolerance)
+    if round(figures["utilization"]) != round(target):
+        return "utilization of the L is %.1f%%, not the specified %.0f%%" % (figures["utilization"], target)
     return None
 
 

@@ -34,7 +34,7 @@ def main():
     print("%-24s %9s %14.0f" % ("core box", "", figures["core_box"]))
     print("%-24s %9s %14.0f" % ("notch within the core", "", figures["notch"]))
     print("%-24s %9s %14.0f" % ("core of the L", "", figures["core"]))
-    print("utilization of the L: %.1f%% (target %s +- %s)" % (figures["utilization"], settings["target_utilization"], settings["utilization_tolerance"]))
+    print("utilization of the L: %.1f%% (specified %s%%)" % (figures["utilization"], settings["target_utilization"]))
 
     faults = ["no LEF size for %s (%s)" % (master, name) for name, master in figures["unknown"][:10]]
     if len(figures["unknown"]) > 10:
