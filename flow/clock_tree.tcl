@@ -4,6 +4,26 @@ source flow/open.tcl
 
 set reports $::env(STAGE_REPORTS)
 
+# Each clock gate goes to the middle of the registers it clocks. Placed by its enable logic, a lane's
+# gate sat beside the tree's root, 500 um from its registers, and the tree was padded by 2.5 ns
+# elsewhere to balance the long gated branch (run 010).
+set block [ord::get_db_block]
+foreach gate [$block getInsts] {
+    if {![string match $clock_gate_cells [[$gate getMaster] getName]]} continue
+    set sinks [lsearch -all -inline -not [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    puts "clock gate [$gate getName]: [llength $sinks] registers, placed at their middle"
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # The SRAM clock pins are sinks of the register tree, balanced with the flops around them, so the
 # read-data flops at their pins see the same edge.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \

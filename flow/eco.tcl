@@ -16,7 +16,7 @@ proc judge {name} {
 }
 
 proc repair_round {} {
-    global eco_slew_margin eco_cap_margin eco_setup_margin filler_cells reports min_routing_layer max_routing_layer
+    global eco_slew_margin eco_cap_margin eco_setup_margin reports min_routing_layer max_routing_layer
     # Fill leaves the rows for the new cells, and comes back once they are placed.
     remove_fillers
     global_route -start_incremental
@@ -27,9 +27,7 @@ proc repair_round {} {
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    filler_placement $filler_cells
-    global_connect
+    fill_rows
 }
 
 judge before

@@ -29,11 +29,8 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.rpt
 
-# Decap goes into the gaps first and fill takes what is left, before the wires are drawn. Fill may
-# abut conb_1, so its padding is taken off first.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement $filler_cells
-global_connect
+# decap and fill, before the wires are drawn
+fill_rows
 check_placement -verbose
 
 # timing

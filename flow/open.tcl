@@ -46,3 +46,12 @@ set max_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky13
 if {[string match *.odb $::env(STAGE_IN)]} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 }
+
+# Decap goes into the gaps first and fill takes what is left. Fill may abut conb_1, so its padding is
+# taken off first.
+proc fill_rows {} {
+    global filler_cells
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $filler_cells
+    global_connect
+}

@@ -7,7 +7,6 @@ set notch_width_share 0.45
 set notch_height_share 0.40
 set core_margin 5.0
 set target_utilization 56.0
-set utilization_tolerance 4.0
 
 # macros
 set macro_spacing 60.0
@@ -34,6 +33,11 @@ set chip_met5_pitch 200.0
 
 # placement
 set place_density 0.62
+# registers of the checker's compare stage, whose cells keep room for the change order
+set eco_room_registers {
+    u_intake.u_checker.*amplitude_fail* u_intake.u_checker.*_bound* u_intake.u_checker.ci_* u_intake.u_checker.cq_*
+}
+set eco_room_sites 1
 
 # routing
 set min_routing_layer met1
@@ -47,6 +51,7 @@ set scan_band 100.0
 # clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set clock_cluster_size 24
 set clock_cluster_diameter 60
 set clock_max_skew 0.20
