@@ -730,10 +730,18 @@ Floorplan
 The bounding box is about 3,200 by 2,560 um. The modem notch takes the
 north-east 45% of the width (1,440 um) and 40% of the height (1,024 um), so
 the L has about 6.72 mm2. With 2.77 mm2 of SRAM and about 1.0 mm2 of cells
-that is 56% utilization. At RTL freeze the outline was fixed from the
-measured cell area: a box of 3,260 by 2,610 um (8,508,600 um2) less the
+that would be 56% utilization. The first synthesis corrected the cell
+estimate: at ``LANES`` = 2 the design has about 95,000 synthesized and
+114,000 placed cells (1.30 mm2 without taps), so the planned size of about
+90,000 placed cells is an estimate that the measured size replaces, not a
+target that is missed. With 4.14 mm2 of cells, taps and SRAM, 56% would need
+an L of about 7.4 mm2, above the 7 mm2 bound on the outline, so the bound
+decides. At RTL freeze the outline was fixed at a box of 3,260 by 2,610 um
+(8,508,600 um2, within the 8,536,585 um2 whose L is 7 mm2) less the
 north-east notch of 1,467 by 1,044 um, which leaves an L of 6,977,052 um2.
 The core keeps 5 um inside the die, so the core of the L has 6,930,982 um2.
+Utilization of the L is therefore about 60% against the specified 56%, and
+that miss stays listed (``floorplan_utilization`` in ``signoff/pending``).
 The layout database keeps the box as its die, because not every step of the
 flow takes a polygon, and closes the notch to cells and to wires on met1 to
 met4. The sign-off command's die and core areas are therefore those of the
@@ -754,21 +762,22 @@ near the intake. The west edge keeps about 1 mm for the host and result
 pins.
 
 Signals and the block's power use met1 to met4, because met5 is the chip
-grid. The grid has met1 rails, met3 horizontal straps every 60 um and met4
-vertical straps every 50 um, all 1.6 um wide and in VPWR and VGND pairs, and
-the supply pins are the met4 straps. The chip's met5 straps are assumed every
-200 um, and their crossings with the met4 pins are the feed points for IR
-drop. Static drop stays within 3% per rail with 6 mW on each 512x32 macro and
-5 mW on each other macro.
+grid. The grid has met1 rails along the rows and met4 vertical straps every
+50 um, 1.6 um wide and in VPWR and VGND pairs, and the supply pins are the
+met4 straps. Every rail has a met1 to met4 via stack at each met4 strap of
+its net. The chip's met5 straps are assumed every 200 um, and their
+crossings with the met4 pins are the feed points for IR drop. Static drop
+stays within 3% per rail with 6 mW on each 512x32 macro and 5 mW on each
+other macro.
 
-Each met3 strap lies on a rail of its own net, and the grid builder joins
-such a rail to its strap by one short via instead of a stack at every met4
-strap. The cells of those rails, one row in 22, carry most of the static
-drop, which is why the drop exceeds 3% (runs 007 and 008). A denser met4
-grid, a join along the whole overlap, extra stacks at the crossings and
-straps between the rails were tried; each failed as runs 008 and 009
-record, so the miss stays open with its figure.
-
+The grid has no horizontal met3 straps. The first layouts laid them on rails
+of their own net, and the grid builder then joined each such rail to its
+strap by one short via in place of a stack at every met4 strap, so the cells
+of those rails carried the worst drop (3.07% on VPWR in run 010). Each SRAM's
+met3 and met4 rings are joined to the grid from the channels by short met3
+straps, one in each window of the ring that the macro's own metal leaves
+open, to the nearest met4 strap of the net. The worst drop left is inside the
+SRAM rings, where the current of a whole macro meets its ring at one corner.
 
 Clock trees
 -----------
@@ -780,7 +789,11 @@ typical-corner slew under the 150 ps that sign-off allows (an aim of
 0.25 ns left 16 pins at 151 ps), and at 0.2 ns of skew. The SRAM clock pins are sinks of the ``eng_clk`` register tree, so
 the read-data flop at each macro sees the same edge as the macro. The clock
 gates of the lanes, the IFFT and the window drive subtrees that are balanced
-against the ungated branches.
+against the ungated branches. Each gate is moved to the middle of the
+registers it clocks before the tree is built. Left where the placer put it,
+beside its enable logic, a lane's gate lay about 500 um from its registers,
+and the tree delayed every other branch by up to 2.5 ns to balance the long
+gated one.
 
 Once the trees stand, the SDC is read again with the tree built. Port delays
 then count from the mean clock arrival at the registers of each clock, and
