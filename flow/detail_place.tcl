@@ -10,7 +10,7 @@ proc port_buffered {net} {
     if {[llength $loads] != 1} {
         return 0
     }
-    return [string match sky130_fd_sc_hd__buf_* [[[lindex $loads 0] getInst] getMaster] getName]]
+    return [string match sky130_fd_sc_hd__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]
 }
 
 # Each port drives one buffer of its own, so no port meets logic directly. Clock ports get the tree's
