@@ -346,7 +346,7 @@ reset-sim-netlist:
 # the reset simulation must refuse a copy of the netlist whose hreadyout and one received bit keep no reset
 reset-sim-bad:
 	@mkdir -p $(BUILD_SIM)/bad
-	python3 scripts/spoil_netlist.py --netlist $(NETLIST_SIM) --tie-reset u_ahb_slave.hreadyout \
+	python3 scripts/spoil_netlist.py --netlist $(NETLIST_SIM) --tie-reset u_ahb_slave.ready \
 		--tie-reset 'u_intake.received[700]' --out $(BUILD_SIM)/bad/reset_tied.v
 	! $(MAKE) --no-print-directory reset-sim-netlist NETLIST_SIM=$(BUILD_SIM)/bad/reset_tied.v \
 		BUILD_SIM=$(BUILD_SIM)/bad > $(BUILD_SIM)/bad/reset_sim.log 2>&1

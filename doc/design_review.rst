@@ -208,9 +208,10 @@ targets.
    * - T6. An access in the first ``hclk`` edge after ``hresetn`` rises gets
        a zero-wait OKAY from logic still in reset.
      - medium
-     - AHB-Lite requires IDLE transfers during reset. The specification now
-       states the two edges after release as an integration rule.
-     - ``reset_fabric``
+     - Fixed in the design. The AHB slave takes an access on the edges
+       before its own reset releases, holds ``hreadyout`` low until it is
+       out of reset and ends the access with ERROR, with no effect.
+     - ``first_cycle``, ``reset_fabric``
    * - T7. A hop write in flight when ``eng_rst_n`` falls can complete in the
        engine and still end with ERROR.
      - medium

@@ -231,7 +231,10 @@ A transfer is an access when ``hsel``, ``hready`` and ``htrans[1]`` are high
 at the end of its address phase. IDLE and BUSY transfers get a zero-wait OKAY.
 An ERROR takes two cycles, the first with ``hreadyout`` low, as AHB-Lite
 requires. An OKAY access has one or more wait states while it crosses to the
-engine and back.
+engine and back. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp``
+is OKAY. After ``hresetn`` rises, the AHB side stays in reset for two
+``hclk`` edges (three if its synchronizer misses the first) and the bridge
+for three more, but accesses are taken from the first edge on.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +255,10 @@ engine and back.
      - ERROR
    * - any access while the engine or the bridge is in reset
      - ERROR, with no effect
+   * - any access whose address phase ends within three ``hclk`` cycles
+       after ``hresetn`` rises, the first cycle included
+     - ERROR, with no effect. If the AHB side is still in reset, the access
+       first waits with ``hreadyout`` low until it is out.
    * - an access waiting for the engine when ``eng_rst_n`` falls
      - OKAY if the engine finished it first, else ERROR. A hop write may have
        taken effect either way, so the host reloads the hop memory after an

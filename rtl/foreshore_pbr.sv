@@ -53,6 +53,7 @@ module foreshore_pbr (
   logic eng_up;
   logic h_reset_n;
   logic h_up;
+  logic h_releasing;
   logic mdm_reset_n;
   logic mdm_up;
 
@@ -61,7 +62,8 @@ module foreshore_pbr (
     .rst_n_port (eng_rst_n),
     .scan_mode  (scan_mode),
     .rst_n      (eng_reset_n),
-    .up         (eng_up)
+    .up         (eng_up),
+    .releasing  ()
   );
 
   pbr_reset_sync #(.DRAIN(0)) u_h_reset (
@@ -69,7 +71,8 @@ module foreshore_pbr (
     .rst_n_port (hresetn),
     .scan_mode  (scan_mode),
     .rst_n      (h_reset_n),
-    .up         (h_up)
+    .up         (h_up),
+    .releasing  (h_releasing)
   );
 
   pbr_reset_sync #(.DRAIN(0)) u_mdm_reset (
@@ -77,7 +80,8 @@ module foreshore_pbr (
     .rst_n_port (mdm_rst_n),
     .scan_mode  (scan_mode),
     .rst_n      (mdm_reset_n),
-    .up         (mdm_up)
+    .up         (mdm_up),
+    .releasing  ()
   );
 
   // tone FIFO
@@ -122,6 +126,7 @@ module foreshore_pbr (
   pbr_ahb_slave u_ahb_slave (
     .hclk       (hclk),
     .hresetn    (h_reset_n),
+    .releasing  (h_releasing),
     .hsel       (hsel),
     .haddr      (haddr),
     .htrans     (htrans),

@@ -4,10 +4,13 @@
 // interface rules refuse, or that arrives while the bridge is down, gets the
 // two-cycle ERROR response without reaching the engine. Every other access
 // waits with hreadyout low while the bridge carries it to the engine and
-// back, and ends with ERROR if the bridge goes down on the way.
+// back, and ends with ERROR if the bridge goes down on the way. An access
+// taken in the first edges after hresetn rises, while the slave itself is
+// still in reset, waits the same way and ends with ERROR.
 module pbr_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        releasing,
 
   // AHB-Lite
   input  logic        hsel,
@@ -49,6 +52,9 @@ module pbr_ahb_slave (
   logic       hop_ok;
   logic       profile_ok;
   logic       accept;
+  logic       ready;
+  logic [2:0] taken_in_reset;
+  logic       pending;
 
   assign access = hsel && hready && htrans[1];
 
@@ -64,41 +70,57 @@ module pbr_ahb_slave (
   assign profile_ok = haddr[11] && word_size && aligned && !hwrite;
   assign accept = (register_ok || hop_ok || profile_ok) && host_up;
 
+  // accesses taken in reset
+  // The domain reset releases on the second edge after hresetn rises, or on
+  // the third if the synchronizer misses the first, but the master may start
+  // a transfer on the first. These flops have no reset, so they can take
+  // that access and hold it until the response logic below is out of reset.
+  // The master keeps htrans IDLE while hresetn is low, which clears them.
+  always_ff @(posedge hclk) begin
+    taken_in_reset <= {taken_in_reset[1:0], access} & {3{!hresetn}};
+  end
+
+  assign pending = |taken_in_reset;
+
+  // From power-up until the clock has cleared them the flops hold any
+  // value, so they act on hreadyout only while releasing is high.
+  assign hreadyout = ready && !(pending && releasing);
+
   // response
-  // hreadyout and hresp are the whole state. Both low means the access
-  // waits for the bridge, hresp alone marks the first ERROR cycle, and
-  // both high mark the last one.
+  // ready and hresp are the whole state. Both low means the access waits
+  // for the bridge, hresp alone marks the first ERROR cycle, and both high
+  // mark the last one.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      hreadyout <= 1'b1;
+      ready <= 1'b1;
       hresp <= 1'b0;
       hrdata <= 32'd0;
-    end else if (hreadyout) begin
-      if (access) begin
-        hreadyout <= 1'b0;
-        hresp <= !accept;
+    end else if (ready) begin
+      if (access || pending) begin
+        ready <= 1'b0;
+        hresp <= !accept || pending;
       end else begin
         hresp <= 1'b0;
       end
     end else if (hresp) begin
-      hreadyout <= 1'b1;
+      ready <= 1'b1;
     end else if (!host_up) begin
       hresp <= 1'b1;
     end else if (host_done) begin
-      hreadyout <= 1'b1;
+      ready <= 1'b1;
       hrdata <= host_rdata;
     end
   end
 
   // address phase
   always_ff @(posedge hclk) begin
-    if (hreadyout && access) begin
+    if (ready && access) begin
       host_addr <= haddr;
       host_write <= hwrite;
     end
   end
 
-  assign host_req = !hreadyout && !hresp;
+  assign host_req = !ready && !hresp;
   assign host_wdata = hwdata;
 
 endmodule

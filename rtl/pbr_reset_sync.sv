@@ -5,7 +5,8 @@
 // pass through two synchronizer stages and DRAIN further stages, so the
 // domain stays running for 2 + DRAIN cycles after the port falls. The up
 // export falls with the port and rises one cycle after the domain reset
-// releases.
+// releases. The releasing export is high from the rise of the port until up
+// rises.
 module pbr_reset_sync #(
   parameter int DRAIN = 0
 ) (
@@ -13,7 +14,8 @@ module pbr_reset_sync #(
   input  logic rst_n_port,
   input  logic scan_mode,
   output logic rst_n,
-  output logic up
+  output logic up,
+  output logic releasing
 );
 
   logic sync_stage1;
@@ -59,5 +61,6 @@ module pbr_reset_sync #(
   end
 
   assign up = rst_n_port & up_flop;
+  assign releasing = rst_n_port & ~up_flop;
 
 endmodule

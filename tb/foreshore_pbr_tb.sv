@@ -91,6 +91,7 @@ module foreshore_pbr_tb;
   `include "pbr_tb_case.svh"
   `include "pbr_tb_host.svh"
   `include "pbr_tb_reset.svh"
+  `include "pbr_tb_first_cycle.svh"
 
   bit tests_start = 1'b0;
   int tests_claimed = 0;
@@ -170,6 +171,7 @@ module foreshore_pbr_tb;
     if (test_name == "reset_ahb") begin
       tests_claimed++;
       test_reset_ahb();
+      test_first_cycle();
       finish_bench();
     end
   end

@@ -102,8 +102,8 @@
     ahb_access_count++;
     if (!response.error && response.waits == 0 && !leaving_reset)
       fail($sformatf("%s: OKAY with no wait state", request_text(request)));
-    if (!response.error && response.waits != 0 && leaving_reset)
-      fail($sformatf("%s: address phase in the AHB domain reset, expected ERROR or no effect, seen %s",
+    if (!response.error && leaving_reset)
+      fail($sformatf("%s: address phase within three hclk cycles of hresetn rising, expected ERROR, seen %s",
                      request_text(request), response_text(response)));
     fall_seen = eng_fall_time + 3.0 * hclk_period;
     if (!response.error && response.address_end > fall_seen && response.address_end <= eng_rise_time + 18.0 * eng_period)
