@@ -87,7 +87,7 @@
       "+test=case +case=attacks",
       "+test=case +case=aborts",
       "+test=slots +case=slots",
-      "+test=backpressure +case=channels",
+      "+test=backpressure +case=slope",
       "+test=host",
       "+test=reset_eng",
       "+test=reset_ahb",

@@ -92,6 +92,18 @@ whose output is the domain reset of all logic of that domain.
 ``hresetn`` and ``mdm_rst_n`` assert their domain resets asynchronously and
 release them after two rising edges of the domain's clock.
 
+AHB-Lite lets the master start a transfer on the first ``hclk`` edge after
+``hresetn`` rises, while the AHB slave is still in its domain reset. The
+slave therefore takes the address phase on those edges in three flops that
+have no reset and shift only while the domain reset is asserted. They hold
+``hreadyout`` low until the slave is out of reset, and the slave then ends
+the access with ERROR. From power-up these flops hold random values until
+the master's IDLE transfers have cleared them, so they reach ``hreadyout``
+only through the ``releasing`` output of ``pbr_reset_sync``, which is high
+while the reset port is high and ``up`` (below) is still low. This gate is
+the one combinational path from a reset port to an output. The port's rise
+never changes ``hreadyout``, since the flops are clear by then.
+
 ``eng_rst_n`` is first synchronized and then delayed: the engine domain reset
 asserts 18 ``eng_clk`` cycles after the port falls (2 synchronizer stages and
 a drain of 16 stages) and releases 18 cycles after it rises. The drain gives
@@ -180,10 +192,12 @@ cycles, and a domain reset needs its own two (engine: 18) cycles.
 
 After a reset ends, a port is usable at once in the sense that it holds its
 handshake low until the logic behind it is out of reset: ``tone_ready`` stays
-low and AHB accesses get ERROR until both sides are up. As AHB-Lite expects,
-the fabric keeps ``htrans`` IDLE while ``hresetn`` is low and for two
-``hclk`` edges after it rises. From power-up, the engine outputs are known
-once the engine reset has asserted, 18 cycles after ``eng_rst_n`` falls.
+low and AHB accesses get ERROR until both sides are up. As AHB-Lite
+requires, the fabric keeps ``htrans`` IDLE while ``hresetn`` is low. It may
+start a transfer in the first cycle after ``hresetn`` rises, and that access
+waits and gets ERROR like the others. From power-up, the engine outputs are
+known once the engine reset has asserted, 18 cycles after ``eng_rst_n``
+falls.
 
 
 The tone word
@@ -375,15 +389,32 @@ reason field of the reject word has one bit for every failed test.
      - history received, and all four of ``|yi-hi|``, ``|yq-hq|``,
        ``|ri-hri|``, ``|rq-hrq|`` are at most ``REPLAY.tol``
 
-Slope test, on reduced precision (``r(x) = x >>> 6`` per component,
-complex products written out as ``a*conj(b) = (ai*bi + aq*bq, aq*bi -
-ai*bq)``)::
+Slope test. The three operands are first reduced to 10 bits per component,
+each by the smallest right shift that makes it fit, so an operand whose
+larger part is 512 or more keeps nine significant bits whatever its level.
+Complex products are written out as ``a*conj(b) = (ai*bi + aq*bq, aq*bi -
+ai*bq)``::
 
-    S1 = r(y)   * conj(r(y[k-1]))       s1 = S1 >>> 10 (per component)
-    S2 = r(y[k+1]) * conj(r(y))         s2 = S2 >>> 10
+    r(v) = (vi >>> n, vq >>> n),  n = the smallest of 0 to 6 for which
+                                  both parts lie in -512 to 511
+    S1 = r(y)      * conj(r(y[k-1]))     s1 = S1 >>> 10 (per component)
+    S2 = r(y[k+1]) * conj(r(y))          s2 = S2 >>> 10
     C  = s1 * conj(s2)
     skip the test if s1 == 0 or s2 == 0
     fail unless ci > 0 and 8*|cq| <= T*ci,  with T = SLOPE.tol
+
+For example ``y = (2100, -300)`` takes ``n = 3`` and gives ``r(y) = (262,
+-38)``, and ``(-32768, 5)`` takes ``n = 6`` and gives ``(-512, 0)``. The
+shift of each operand is its own, because the test reads only the angle of
+``C``.
+
+A phase step of ``a`` at channel ``k`` on a phase that is otherwise linear
+in the channel turns ``C`` by ``2a``. With ``T = 8`` (the reset value) the
+test therefore rejects steps of 25 to 155 degrees and passes steps of up to
+20 degrees, for tone products from 2,048 up, and the edges lie at 22.5 and
+157.5 degrees. In general they are ``atan(T/8)/2`` and 180 degrees less
+that. A step near 180 degrees turns ``C`` by nearly a full turn, so the
+slope test does not see it.
 
 A tone that fails any test is rejected: ``rej_valid`` pulses for one cycle
 with its path and channel, a REJECT word is queued, and nothing is written.
@@ -393,8 +424,11 @@ Checker timing
 ~~~~~~~~~~~~~~
 
 ``rej_valid`` rises at most 12 engine cycles after the pop. The slope test
-alone needs four multiplier stages after the rotated product, so the verdict
-comes in cycle 10 and ``rej_valid`` in cycle 11:
+needs six cycles after the rotated product (operand reduction, two products
+with their sums, the sums of ``C`` with ``T*ci``, and the compare), so the
+verdict comes in cycle 10 and ``rej_valid`` in cycle 11. ``T*ci`` is formed
+as ``T`` times each of the two products that make up ``ci``, added in one sum
+of eight rows, so that it shares cycle 9 with the sums of ``C``:
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +443,13 @@ comes in cycle 10 and ``rej_valid`` in cycle 11:
      - port 1 reads of ``k-1``, ``k+1`` (current slot) and ``k`` (previous
        slot) in the tone bank, ``k`` in the reflector bank, registered at
        the macro, with their received bits
-   * - 4 to 6
+   * - 3 to 4
      - frequency-offset rotation
-   * - 7 to 9
-     - magnitudes, slope products and their second product, bounds
+   * - 5 to 7
+     - magnitudes and amplitude bounds, reduced slope operands, ``S1``,
+       ``S2``, ``s1`` and ``s2``
+   * - 8 to 9
+     - amplitude compares, the products of ``C``, their sums and ``T*ci``
    * - 10
      - compares and verdict
    * - 11

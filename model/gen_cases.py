@@ -503,6 +503,108 @@ def case_slots():
     return case
 
 
+# Slope steps at the low end of the tone products
+
+SLOPE_CAUGHT = (25, 30, 45, 60, 90, -90, 120)
+SLOPE_PASSED = (10, 15, 20, -20)
+SLOPE_AMPLITUDES = (2060, 2250, 2450, 2650)
+SLOPE_PRODUCTS = (2048, 3000)
+
+
+def spread_steps(order, candidates, count, rng):
+    """count steps of candidates whose channels are at least two apart."""
+    chosen = []
+    for step in rng.sample(candidates, len(candidates)):
+        if all(abs(order[step] - order[other]) >= 2 for other in chosen):
+            chosen.append(step)
+        if len(chosen) == count:
+            return sorted(chosen)
+    raise ValueError(f"only {len(chosen)} of {count} steps found")
+
+
+def case_slope():
+    case = Case("slope", 707, 1500, NOISE_SMALL)
+    case.hop, sequences = make_hop(case.rng)
+    case.writes.append((0x014, 2))
+    case.writes.append((0x000, CTRL_RUN))
+    sequence = 6
+    order = sequences[sequence]
+    rng = case.rng
+
+    # one ray per path, so the phase runs straight across the channels
+    rays = [[(rng.uniform(20.0, 40.0), amplitude, rng.uniform(0, 2 * math.pi))]
+            for amplitude in SLOPE_AMPLITUDES]
+    scene = Scene(rays)
+
+    # Every step angle lands on every path, on tones whose two neighbors came
+    # earlier. No two planned tones of a path are neighbors.
+    first = procedure_specs(sequence, order)
+    angles = SLOPE_CAUGHT + SLOPE_PASSED
+    both_before = [s for s in range(2, STEPS - 1) if len(earlier_neighbors(order, s)) == 2]
+    twist_steps = spread_steps(order, both_before, len(angles), rng)
+    planned = {}
+    case.twists = {}
+    for path in range(PATHS):
+        for index, step in enumerate(twist_steps):
+            angle = angles[(index + 3 * path) % len(angles)]
+            find_spec(first, step, path)["twist"] = math.radians(angle)
+            case.twists[(step, path)] = angle
+            planned[(0, step, path)] = model.REASON_SLOPE if angle in SLOPE_CAUGHT else 0
+
+    # reflected tones, four times the amplitude, with one neighbor received
+    twisted = set(twist_steps)
+    one_before = [s for s in range(2, STEPS - 1) if earlier_neighbors(order, s)
+                  and not {s - 1, s, s + 1} & twisted
+                  and all(abs(order[s] - order[t]) >= 2 for t in twisted)]
+    for path, step in enumerate(rng.sample(one_before, PATHS)):
+        spec = find_spec(first, step, path)
+        spec["gain"] = 4.0
+        spec["local_gain"] = 2.0
+        planned[(0, step, path)] = model.REASON_AMPLITUDE
+
+    first_words = [case.modem.word(scene, spec) for spec in first]
+    case.tones += first_words
+    case.truth[0] = scene
+
+    # A short second procedure replays plain tones of the first word for word.
+    second = procedure_specs(sequence, order, steps=16)
+    plain = [s for s in range(1, 15) if all((0, s, p) not in planned for p in range(PATHS))]
+    for path, step in enumerate(rng.sample(plain, PATHS)):
+        index = second.index(find_spec(second, step, path))
+        second[index] = dict(second[index], word=first_words[first.index(find_spec(first, step, path))])
+        planned[(1, step, path)] = model.REASON_REPLAY
+    case.add(scene, second, 1)
+
+    rate = case.modem.rate
+    products = [model.magnitude(*tone_product(word, spec["step"], rate))
+                for spec, word in zip(first, first_words) if "gain" not in spec]
+
+    def reasons(engine):
+        found = {}
+        for word in engine.queue_words:
+            if word >> 60 == 3:
+                found[(word >> 52 & 0xFF, word >> 36 & 0x7F, word >> 50 & 3)] = word >> 30 & 0x3F
+        return found
+
+    def planned_exactly(bits):
+        def check(engine):
+            found = reasons(engine)
+            return all(found.get(key, 0) == value for key, value in planned.items() if value == bits)
+        return check
+
+    case.intents.append((f"tone products m(y) within {SLOPE_PRODUCTS[0]} to {SLOPE_PRODUCTS[1]}",
+                         lambda engine: SLOPE_PRODUCTS[0] <= min(products) and max(products) <= SLOPE_PRODUCTS[1]))
+    case.intents.append((f"steps of {', '.join(str(a) for a in SLOPE_CAUGHT)} degrees rejected for slope alone",
+                         planned_exactly(model.REASON_SLOPE)))
+    case.intents.append((f"steps of {', '.join(str(a) for a in SLOPE_PASSED)} degrees accepted",
+                         planned_exactly(0)))
+    case.intents.append(("reflected tones rejected for amplitude alone", planned_exactly(model.REASON_AMPLITUDE)))
+    case.intents.append(("replayed tones rejected for replay alone", planned_exactly(model.REASON_REPLAY)))
+    case.intents.append(("no other tone rejected",
+                         lambda engine: all(key in planned for key in reasons(engine))))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "hop_order": case_hop_order,
@@ -510,6 +612,7 @@ CASES = {
     "attacks": case_attacks,
     "aborts": case_aborts,
     "slots": case_slots,
+    "slope": case_slope,
 }
 
 

@@ -103,10 +103,18 @@ def magnitude(yi, yq):
 
 # Checker
 
+def reduce10(v):
+    """v shifted right by the fewest bits that bring both parts into -512 to 511."""
+    shift = 0
+    while not all(-512 <= part >> shift <= 511 for part in v):
+        shift += 1
+    return cshift(v, shift)
+
+
 def slope_fails(y, lower, upper, tol):
-    ry = cshift(y, 6)
-    s1 = cshift(cmul_conj(ry, cshift(lower, 6)), 10)
-    s2 = cshift(cmul_conj(cshift(upper, 6), ry), 10)
+    ry = reduce10(y)
+    s1 = cshift(cmul_conj(ry, reduce10(lower)), 10)
+    s2 = cshift(cmul_conj(reduce10(upper), ry), 10)
     if s1 == (0, 0) or s2 == (0, 0):
         return False
     ci, cq = cmul_conj(s1, s2)

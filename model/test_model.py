@@ -161,6 +161,27 @@ def test_checker_reasons():
                             replay_tol=1) == model.REASON_REPLAY
 
 
+def test_slope_low_products():
+    # A step of a degrees at channel k turns C by 2a, so with T = 8 the test
+    # must reject 25 to 155 degrees and pass up to 20.
+    limits = {8: ((25, 30, 45, 60, 90, 120, 155), (0, 10, 15, 20)),
+              4: ((16, 45, 90), (0, 11)),
+              12: ((31, 60, 90), (0, 25))}
+    wrong = []
+    for tol, (caught, passed) in limits.items():
+        for size in (2048, 2300, 2600, 2900):
+            for start in range(0, 360, 23):
+                for slope in range(-170, 180, 37):
+                    for step in caught + passed:
+                        for sign in (1, -1):
+                            angles = (start, start + slope + sign * step, start + 2 * slope)
+                            lower, y, upper = [(round(size * math.cos(math.radians(a))),
+                                                round(size * math.sin(math.radians(a)))) for a in angles]
+                            if model.slope_fails(y, lower, upper, tol) != (step in caught):
+                                wrong.append((tol, size, start, slope, sign * step))
+    assert not wrong, (len(wrong), wrong[:4])
+
+
 def test_engine_steps_and_flags():
     engine = model.Engine()
     engine.hop[:3] = [4, 5, 6]

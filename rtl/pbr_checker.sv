@@ -106,6 +106,24 @@ module pbr_checker
     return digit[0] ? odd : even;
   endfunction
 
+  // The shift is the smallest that brings both parts into -512 to 511. It
+  // takes bits 15:9 of each part, and the highest of bits 14:9 that differs
+  // from the sign bit sets it.
+  function automatic logic [2:0] reduce_shift(input logic [6:0] top_i, input logic [6:0] top_q);
+    logic [5:0] reach;
+    logic [2:0] shift;
+    reach = (top_i[5:0] ^ {6{top_i[6]}}) | (top_q[5:0] ^ {6{top_q[6]}});
+    shift = 3'd0;
+    for (int b = 0; b < 6; b++) begin
+      if (reach[b]) shift = 3'(b + 1);
+    end
+    return shift;
+  endfunction
+
+  function automatic logic [9:0] reduce_part(input logic [15:0] value, input logic [2:0] shift);
+    return 10'($signed(value) >>> shift);
+  endfunction
+
   function automatic logic within_tol(input logic [15:0] value, input logic [15:0] stored,
                                       input logic [7:0] tol);
     logic signed [17:0] distance;
@@ -375,12 +393,31 @@ module pbr_checker
     history_smaller_half <= 15'(((history_abs_i >= history_abs_q) ? history_abs_q : history_abs_i) >> 1);
   end
 
+  // reduced operands
+  logic [2:0]         y_shift;
+  logic [2:0]         low_shift;
+  logic [2:0]         high_shift;
   logic signed [9:0]  ry_i;
   logic signed [9:0]  ry_q;
   logic signed [9:0]  rlow_i;
   logic signed [9:0]  rlow_q;
   logic signed [9:0]  rhigh_i;
   logic signed [9:0]  rhigh_q;
+
+  assign y_shift = reduce_shift(yi[15:9], yq[15:9]);
+  assign low_shift = reduce_shift(low_word[15:9], low_word[31:25]);
+  assign high_shift = reduce_shift(high_word[15:9], high_word[31:25]);
+
+  always_ff @(posedge clk) begin
+    ry_i <= reduce_part(yi, y_shift);
+    ry_q <= reduce_part(yq, y_shift);
+    rlow_i <= reduce_part(low_word[15:0], low_shift);
+    rlow_q <= reduce_part(low_word[31:16], low_shift);
+    rhigh_i <= reduce_part(high_word[15:0], high_shift);
+    rhigh_q <= reduce_part(high_word[31:16], high_shift);
+  end
+
+  // slope products
   logic signed [19:0] s1_ii;
   logic signed [19:0] s1_qq;
   logic signed [19:0] s1_qi;
@@ -389,13 +426,6 @@ module pbr_checker
   logic signed [19:0] s2_qq;
   logic signed [19:0] s2_qi;
   logic signed [19:0] s2_iq;
-
-  assign ry_i = yi[15:6];
-  assign ry_q = yq[15:6];
-  assign rlow_i = low_word[15:6];
-  assign rlow_q = low_word[31:22];
-  assign rhigh_i = high_word[15:6];
-  assign rhigh_q = high_word[31:22];
 
   always_ff @(posedge clk) begin
     s1_ii <= ry_i * rlow_i;
@@ -477,32 +507,28 @@ module pbr_checker
     slope_skip <= (s1_i == 11'sd0 && s1_q == 11'sd0) || (s2_i == 11'sd0 && s2_q == 11'sd0);
   end
 
-  // amplitude compares and slope change
+  // amplitude compares and slope tolerance
+  // 8*|cq| <= T*ci holds exactly when |cq| <= (T*ci) >>> 3, so we keep the
+  // eighths of the product. T*ci is taken as T*c_ii + T*c_qq, one sum of
+  // eight rows, so that the sums of C and the tolerance share a cycle.
   logic               low_amplitude_fail;
   logic               high_amplitude_fail;
   logic               history_amplitude_fail;
   logic signed [22:0] ci;
   logic signed [22:0] cq;
-
-  always_ff @(posedge clk) begin
-    low_amplitude_fail <= (18'(y_magnitude) > low_bound) || (18'(low_magnitude) > y_bound);
-    high_amplitude_fail <= (18'(y_magnitude) > high_bound) || (18'(high_magnitude) > y_bound);
-    history_amplitude_fail <= (18'(y_magnitude) > history_bound) || (18'(history_magnitude) > y_bound);
-    ci <= 23'(c_ii) + 23'(c_qq);
-    cq <= 23'(c_qi) - 23'(c_iq);
-  end
-
-  // slope tolerance
-  // 8*|cq| <= T*ci holds exactly when |cq| <= (T*ci) >>> 3, so we keep the
-  // eighths of the product.
   logic signed [26:0] ci_product;
   logic               ci_positive;
   logic signed [23:0] ci_bound;
   logic [22:0]        cq_magnitude;
 
-  assign ci_product = $signed({1'b0, slope_tol}) * ci;
+  assign ci = 23'(c_ii) + 23'(c_qq);
+  assign cq = 23'(c_qi) - 23'(c_iq);
+  assign ci_product = 27'($signed({1'b0, slope_tol}) * c_ii) + 27'($signed({1'b0, slope_tol}) * c_qq);
 
   always_ff @(posedge clk) begin
+    low_amplitude_fail <= (18'(y_magnitude) > low_bound) || (18'(low_magnitude) > y_bound);
+    high_amplitude_fail <= (18'(y_magnitude) > high_bound) || (18'(high_magnitude) > y_bound);
+    history_amplitude_fail <= (18'(y_magnitude) > history_bound) || (18'(history_magnitude) > y_bound);
     ci_positive <= (ci > 23'sd0);
     ci_bound <= 24'(ci_product >>> 3);
     cq_magnitude <= absolute23(cq);
