@@ -615,20 +615,32 @@ module pbr_ifft
                                         read_butterfly)
                        || (result_write && same_word);
 
+  // The checks wait for the first reset, since the state before it is undefined and a random start
+  // can hold any mix of valid flags.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A stage reads a point only after the previous stage has written it.
   always_ff @(posedge clk) begin
-    if (work_request) begin
-      assert (!read_hazard)
-        else $error("pbr_ifft: stage %0d butterfly %0d reads an operand before it is written",
-                    read_stage, read_butterfly);
-    end
-    if (power_valid) begin
-      assert (!search_running)
-        else $error("pbr_ifft: last stage of the next path starts before the peak search ends");
-    end
-    if (return_valid && search_running && (search_return == 6'd63)) begin
-      assert (hit_even || hit_odd)
-        else $error("pbr_ifft: peak search found no value at or above the threshold");
+    if (reset_seen) begin
+      if (work_request) begin
+        assert (!read_hazard)
+          else $error("pbr_ifft: stage %0d butterfly %0d reads an operand before it is written",
+                      read_stage, read_butterfly);
+      end
+      if (power_valid) begin
+        assert (!search_running)
+          else $error("pbr_ifft: last stage of the next path starts before the peak search ends");
+      end
+      if (return_valid && search_running && (search_return == 6'd63)) begin
+        assert (hit_even || hit_odd)
+          else $error("pbr_ifft: peak search found no value at or above the threshold");
+      end
     end
   end
 

@@ -146,8 +146,11 @@
     #(SETTLE);
   endtask
 
-  // Every reset starts low at time zero and ends at its minimum length.
+  // Every reset starts low at time zero and ends at its minimum length. The
+  // design's assertions are off until then, because its state before the
+  // engine reset asserts is undefined and a random start trips them.
   task automatic power_on_reset();
+    $assertoff;
     fork
       begin
         #(100.0);
@@ -165,6 +168,7 @@
         eng_rise_time = $realtime;
       end
     join
+    $asserton;
   endtask
 
   // The engine may close an open procedure as aborted while its reset
