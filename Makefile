@@ -371,3 +371,90 @@ drop-study:
 			|| { tail -5 $(DROP_DIR)/$$net.log; exit 1; }; \
 		grep -h "Worstcase IR drop\|Percentage drop" $(DROP_DIR)/$$net.log || exit 1; \
 	done
+# Hand-off views of one revision of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
+#
+# The base revision is the default. The change-order revision gets its own name and database, for example
+#   make handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=build/eco/layout/10_eco.odb HANDOFF_GDS=build/eco/layout/final.gds
+
+HANDOFF_NAME ?= $(TOP)
+HANDOFF_DB ?= $(ECO).odb
+HANDOFF_GDS ?= $(FINAL).gds
+HANDOFF = $(BUILD)/handoff/$(HANDOFF_NAME)
+HANDOFF_WORK = $(BUILD)/handoff/work/$(HANDOFF_NAME)
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SHIFT_SDC = constraints/$(TOP)_shift.sdc constraints/$(TOP)_exceptions.sdc
+HANDOFF_COMMON = flow/handoff_open.tcl $(VIEWS)/stamp
+
+HANDOFF_LEF = $(HANDOFF)/lef/$(HANDOFF_NAME).lef
+HANDOFF_NETLISTS = $(HANDOFF)/verilog/$(HANDOFF_NAME).v $(HANDOFF)/verilog/$(HANDOFF_NAME).pg.v
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(HANDOFF_NAME)__$(corner).lib)
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(HANDOFF_NAME)__$(corner).spef)
+HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(HANDOFF_NAME)_$(mode)__$(corner).sdc))
+HANDOFF_VIEWS = $(HANDOFF)/gds/$(HANDOFF_NAME).gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
+	$(HANDOFF_SDCS)
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+handoff: handoff-check
+
+# GDS under the revision's name; the top cell keeps the design's name
+$(HANDOFF)/gds/$(HANDOFF_NAME).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract as the layout tool writes it, and both netlists, in one session
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF_NETLISTS) &: $(HANDOFF_DB) flow/handoff_abstract.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/verilog
+	$(call stage,flow/handoff_abstract.tcl,$(HANDOFF_DB),$(HANDOFF_WORK)/abstract.lef,HANDOFF_NETLIST=$(HANDOFF)/verilog/$(HANDOFF_NAME))
+
+# obstructions over the L only, the notch open
+$(HANDOFF_LEF): $(HANDOFF_WORK)/abstract.lef scripts/abstract_lef.py flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 scripts/abstract_lef.py --lef $< --settings flow/settings.tcl --out $@
+
+# parasitics, a session for each corner
+$(HANDOFF)/spef/$(HANDOFF_NAME)__%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(@D)
+	$(call stage,flow/handoff_spef.tcl,$(HANDOFF_DB),$@,HANDOFF_CORNER=$*)
+
+# plain SDC, a session for each mode and corner, with the mean clock arrivals of that corner
+$(HANDOFF)/sdc/$(HANDOFF_NAME)_func__%.sdc: $(HANDOFF)/spef/$(HANDOFF_NAME)__%.spef $(FUNC_SDC) flow/handoff_sdc.tcl \
+		$(HANDOFF_COMMON)
+	@mkdir -p $(@D)
+	$(call stage,flow/handoff_sdc.tcl,$(HANDOFF_DB),$@,HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_NAME=$(HANDOFF_NAME) \
+		HANDOFF_SPEF=$< HANDOFF_CONSTRAINTS="$(FUNC_SDC)")
+
+$(HANDOFF)/sdc/$(HANDOFF_NAME)_shift__%.sdc: $(HANDOFF)/spef/$(HANDOFF_NAME)__%.spef $(SHIFT_SDC) flow/handoff_sdc.tcl \
+		$(HANDOFF_COMMON)
+	@mkdir -p $(@D)
+	$(call stage,flow/handoff_sdc.tcl,$(HANDOFF_DB),$@,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_NAME=$(HANDOFF_NAME) \
+		HANDOFF_SPEF=$< HANDOFF_CONSTRAINTS="$(SHIFT_SDC)")
+
+# timing models, a session for each corner with that corner alone loaded, from the plain functional SDC
+$(HANDOFF)/lib/$(HANDOFF_NAME)__%.lib: $(HANDOFF)/sdc/$(HANDOFF_NAME)_func__%.sdc $(HANDOFF)/spef/$(HANDOFF_NAME)__%.spef \
+		flow/handoff_model.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(@D)
+	$(call stage,flow/handoff_model.tcl,$(HANDOFF_DB),$@,HANDOFF_CORNER=$* HANDOFF_NAME=$(HANDOFF_NAME) \
+		HANDOFF_SDC=$< HANDOFF_SPEF=$(word 2,$^))
+
+# pins and port names of every view against the RTL and each other
+HANDOFF_CHECK = python3 scripts/check_views.py --rtl rtl/$(TOP).sv --top $(TOP)
+
+handoff-check: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK) --lef $(HANDOFF_LEF) --liberty $(HANDOFF_LIBS) --verilog $(word 1,$(HANDOFF_NETLISTS)) \
+		--pg-verilog $(word 2,$(HANDOFF_NETLISTS)) --spef $(HANDOFF_SPEFS) --sdc $(HANDOFF_SDCS)
+
+# the check must refuse a copy of the abstract in which one pin is renamed
+handoff-check-bad: $(HANDOFF_LEF) $(word 1,$(HANDOFF_NETLISTS))
+	@mkdir -p $(HANDOFF_WORK)
+	sed -e 's/^  PIN tone_valid$$/  PIN tone_vaild/' -e 's/^  END tone_valid$$/  END tone_vaild/' $< \
+		> $(HANDOFF_WORK)/renamed_pin.lef
+	grep -q "^  PIN tone_vaild$$" $(HANDOFF_WORK)/renamed_pin.lef
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/renamed_pin.lef --verilog $(word 2,$^) \
+		> $(HANDOFF_WORK)/check_bad.log 2>&1
+	cat $(HANDOFF_WORK)/check_bad.log
+	grep -q "^VIEW FAULT: .*renamed_pin.lef lacks port tone_valid$$" $(HANDOFF_WORK)/check_bad.log
+	grep -q "^VIEW FAULT: .*renamed_pin.lef has port tone_vaild, which the RTL lacks$$" $(HANDOFF_WORK)/check_bad.log
+	grep -q "^VIEW FAULT: .*differ in 2 ports, first tone_vaild$$" $(HANDOFF_WORK)/check_bad.log
+	grep -q "^view check: fail" $(HANDOFF_WORK)/check_bad.log
+	@echo "view check refused the abstract with a renamed pin, as it must"
