@@ -142,9 +142,9 @@ proc mean_block {} {
 }
 
 foreach command {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_groups
-        set_case_analysis set_load set_max_transition set_max_fanout set_max_capacitance set_timing_derate
-        set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
-        set_disable_timing set_input_transition} {
+        set_clock_transition set_propagated_clock group_path set_case_analysis set_load set_max_transition
+        set_max_fanout set_max_capacitance set_timing_derate set_input_delay set_output_delay set_max_delay
+        set_min_delay set_false_path set_multicycle_path set_disable_timing set_input_transition} {
     interp alias $recorder $command {} emit $command
 }
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks
