@@ -20,10 +20,13 @@ design, and no budgets between levels are needed. The six lanes would be the
 natural hardened partition, but they are placed and timed with the banks that
 feed them.
 
-The RTL is frozen at commit b6d977c, the last change to ``rtl/``, which the
-first routed layout and its full sign-off run were built from. From there on
-an RTL change needs a reason from a sign-off report, a review finding or a
-failing test, and the change names it.
+The RTL was first frozen at commit b6d977c, which the first routed layout
+and its full sign-off run were built from. It was frozen again at commit
+27294af, the last change to ``rtl/``, after three review findings, each with
+a failing test first: an AHB access in the first cycle after reset, the slope
+test below tone products of about 3,000, and the IFFT checks from a random
+start. From there on an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and the change names it.
 
 
 Normal operation

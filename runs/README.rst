@@ -125,11 +125,33 @@ deck's.
      - 114,139
      - 1.30
      - 59.7%
+   * - 011 (met1 and met4 grid, gates at their registers)
+     - 24a02e1
+     - GDS, sign-off layout and timing groups: IR 0.53%
+     - +0.333
+     - 0
+     - +0.100
+     - 0
+     - router 0, deck not run
+     - not measured
+     - not measured
+     - not measured
+   * - 012 (RTL re-frozen)
+     - abf6cfd
+     - GDS, function group, equivalence, own checks
+     - -0.007 (flow extraction)
+     - -0.007 (flow extraction)
+     - +0.109 (flow extraction)
+     - 0
+     - router 0, deck not run
+     - 112,110
+     - 1.29
+     - 59.5%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
 ``005_two_path_sequencer.rst``, ``006_first_route.rst``,
 ``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
-``009_reset_port_buffers.rst``, ``010_clock_slew.rst``. ``signoff.csv``
+``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``. ``signoff.csv``
 is written by ``signoff run --record`` (run 010) and holds the figures that
 later sign-off runs are compared with.
