@@ -65,3 +65,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set_output_delay {*}[dict get $at_clock $clock] -max $delay [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}[dict get $at_clock $clock] -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
+
+# The tester holds hresetn high through shift. Its path to hreadyout acts only while a captured
+# access waits for the fabric side to leave reset, so it is not timed against the shift budgets.
+set_false_path -setup -from [get_ports hresetn] -to [get_ports hreadyout]
