@@ -58,3 +58,17 @@ minutes, because it could not end within the session. So the deck checks
 (DRC, LVS), gate-level simulation, the rtl and equiv checks of the sign-off
 command, crossings and the project group were not run on the re-frozen RTL,
 and the design is not signed off at this RTL.
+
+The sign-off's layout and timing groups (``--only placement,macros,grid,routing,antenna,parasitics,slack,electrical,...``)
+passed grid, placement, antenna, macros (15 of 15), electrical (19 of 19) and
+parasitics (3 of 3), and failed slack on one path in shift mode::
+
+    fail output_setup/shift/ss_100C_1v60: -6.9893 ns (at least 0), hresetn to hreadyout
+
+The AHB first-cycle fix gives ``hresetn`` a path to ``hreadyout``, which the
+shift budgets cannot meet against the 10 ns bound on the reset port. The
+tester holds ``hresetn`` high through shift, so the shift constraints now
+take that one port pair out of setup timing, and the slack check then passed
+45 of 45 items on the same layout. With the committed RTL in a clean clone,
+the sign-off's mutant check passed 2 of 2 items, with the same four
+survivors as run 010.
