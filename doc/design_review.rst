@@ -201,10 +201,11 @@ targets.
        ``|y|^2 / 2^22``, so for tone products below about 3,000 many tests
        are skipped and a 90 degree step is caught about half the time.
      - medium
-     - Not adopted in this revision. The modem's products are specified for
-       2^11 to 2^13, and the test is reliable from about 3,000. A shift
-       chosen from the data is the candidate change before RTL freeze.
-     - listed as a known weakness
+     - Fixed after the first freeze. Each operand is reduced by the smallest
+       shift that brings both parts into -512 to 511, in the same cycles, so
+       steps of 25 to 155 degrees are rejected at a tolerance of 8 from a
+       product of 2,048 up.
+     - model self-test ``test_slope_low_products``, bench case ``slope``
    * - T6. An access in the first ``hclk`` edge after ``hresetn`` rises gets
        a zero-wait OKAY from logic still in reset.
      - medium
