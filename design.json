@@ -89,10 +89,10 @@
       "+test=slots +case=slots",
       "+test=backpressure +case=slope",
       "+test=host",
-      "+test=reset_eng",
-      "+test=reset_ahb",
-      "+test=reset_mdm",
-      "+test=reset_all +verilator+rand+reset+2"
+      "+test=reset_eng +verilator+rand+reset+2",
+      "+test=reset_ahb +verilator+rand+reset+2",
+      "+test=reset_mdm +verilator+rand+reset+2",
+      "+test=reset_all +case=rank_one +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

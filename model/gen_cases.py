@@ -656,16 +656,16 @@ def report(case, engine):
     return lines, all(check(engine) for _, check in case.intents)
 
 
-def main():
+def main(cases=CASES, description="write the cases of tests/cases"):
     root = pathlib.Path(__file__).resolve().parent.parent
-    parser = argparse.ArgumentParser(description="write the cases of tests/cases")
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--out", default=str(root / "tests" / "cases"))
-    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("names", nargs="*", default=list(cases))
     args = parser.parse_args()
 
     good = True
     for name in args.names:
-        case = CASES[name]()
+        case = cases[name]()
         engine = case.run()
         case_files.save(pathlib.Path(args.out) / name, case.hop, case.writes, case.tones, engine)
         lines, intended = report(case, engine)

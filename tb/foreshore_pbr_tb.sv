@@ -93,6 +93,12 @@ module foreshore_pbr_tb;
   `include "pbr_tb_reset.svh"
   `include "pbr_tb_first_cycle.svh"
 
+  // These checks name signals inside the RTL, which a netlist does not have,
+  // so only RTL runs built with PBR_TB_RTL_CHECKS take them.
+`ifdef PBR_TB_RTL_CHECKS
+  `include "pbr_tb_checks.svh"
+`endif
+
   bit tests_start = 1'b0;
   int tests_claimed = 0;
 

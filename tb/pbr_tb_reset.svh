@@ -422,6 +422,157 @@
     send_procedure(zero_procedure(1'b1, 1'b1), GAP_NONE, "reset_all procedure after the resets");
     finish_streams(procedure_ns(1), "reset_all");
     reg_read(REG_STATUS, status);
-    if (status !== 32'h0000_0100) fail($sformatf("reset_all final STATUS expected 00000100, seen %08h", status));
+    if (status !== 32'h0000_0100) fail($sformatf("reset_all STATUS after the resets expected 00000100, seen %08h", status));
     profile_check("reset_all", 1'b1, 16);
+
+    reset_all_tone_sweep();
+    reset_all_access_sweep();
+    reset_all_alone();
+    reset_all_case();
+  endtask
+
+  // all three ports falling together, from 10 engine cycles before a tone handshake to 18 after
+  task automatic reset_all_tone_sweep();
+    bit taken;
+    int resets_seen;
+    realtime delay;
+    predict_on = 1'b1;
+    sink_mode = SINK_READY;
+    for (int offset = -10; offset <= 18; offset++) begin
+      allow_time(60000.0, $sformatf("reset_all tone offset %0d", offset));
+      set_ctrl(CTRL_ENABLE);
+      tone_send(zero_tone(0, 5, 1'b1, 1'b0, 1), taken);
+      wait_eng_cycles(30);
+      mdm_step();
+      delay = 8.0 * mdm_period - SETTLE + real'(offset) * eng_period + 0.43;
+      resets_seen = eng_reset_count;
+      predict_group = offset + 300;
+      fork
+        begin
+          #(delay);
+          pulse_all_resets(1'b1);
+        end
+      join_none
+      repeat (7) mdm_step();
+      predict_optional = 1'b1;
+      tone_send(zero_tone(1, 100, 1'b0, 1'b0, 1), taken);
+      predict_optional = 1'b0;
+      while (eng_reset_count <= resets_seen) @(eng_reset_count);
+      predict_group = 0;
+      wait_ports_up($sformatf("reset_all tone offset %0d recovery", offset));
+      check_engine_cleared($sformatf("reset_all tone offset %0d", offset));
+    end
+    note("reset_all", "all resets together swept over 29 engine cycles of a tone transfer, engine cleared each time");
+  endtask
+
+  // all three ports falling together in every half hclk cycle of a register write and of a read
+  task automatic reset_all_access_sweep();
+    int access_cycles;
+    int resets_seen;
+    realtime start;
+    realtime delay;
+    ahb_response_t response;
+    hclk_step();
+    start = $realtime;
+    reg_write(REG_CFO, 32'h0000_4444);
+    access_cycles = int'(($realtime - start) / 10.0) + 1;
+    for (int offset = -4; offset <= access_cycles + 4; offset++) begin
+      allow_time(60000.0, $sformatf("reset_all access offset %0d", offset));
+      set_ctrl(CTRL_ENABLE);
+      hclk_step();
+      delay = 60.0 + real'(offset) * 10.0 + 0.27;
+      resets_seen = eng_reset_count;
+      fork
+        begin
+          #(delay);
+          pulse_all_resets(1'b1);
+        end
+      join_none
+      repeat (3) hclk_step();
+      if (offset % 2 == 0) begin
+        ahb_single(1'b1, REG_CFO, SIZE_WORD, 32'h0000_5000 + 32'(offset + 4), response);
+      end else begin
+        ahb_single(1'b0, REG_CTRL, SIZE_WORD, 32'h0, response);
+        if (response.done && !response.error && response.rdata !== CTRL_ENABLE)
+          fail($sformatf("reset_all access offset %0d: CTRL read OKAY with %08h, expected %08h", offset,
+                         response.rdata, CTRL_ENABLE));
+      end
+      while (eng_reset_count <= resets_seen) @(eng_reset_count);
+      wait_ports_up($sformatf("reset_all access offset %0d recovery", offset));
+      check_engine_cleared($sformatf("reset_all access offset %0d", offset));
+    end
+    note("reset_all", $sformatf("all resets together swept over %0d half hclk cycles of register accesses",
+                                access_cycles + 9));
+  endtask
+
+  // each reset alone at its minimum length, the engine's while the lanes are busy
+  task automatic reset_all_alone();
+    int sent;
+    int tones_logged;
+    logic [31:0] status;
+    tone_list_t words;
+    predict_on = 1'b1;
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 50;
+    set_ctrl(CTRL_ENABLE);
+
+    allow_time(procedure_ns(1), "reset_all hresetn alone");
+    words = zero_procedure(1'b1, 1'b1);
+    fork
+      tone_stream(words, GAP_RANDOM, 0, sent);
+      begin
+        wait_eng_cycles(100 + int'($urandom_range(200)));
+        pulse_ahb_reset(100.0);
+      end
+    join
+    wait_ports_up("reset_all hresetn alone recovery");
+    finish_streams(procedure_ns(1), "reset_all hresetn alone");
+    reg_check(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF, "reset_all CTRL kept through hresetn");
+
+    allow_time(procedure_ns(2), "reset_all mdm_rst_n alone");
+    words = zero_procedure(1'b0, 1'b1);
+    tones_logged = tone_log_word.size() + 6 + int'($urandom_range(20));
+    fork
+      tone_stream(words, GAP_NONE, 0, sent);
+      begin
+        while (tone_log_word.size() < tones_logged) mdm_step();
+        #(real'($urandom_range(30)));
+        pulse_mdm_reset(150.0, 1'b0);
+      end
+    join
+    wait_ports_up("reset_all mdm_rst_n alone recovery");
+    send_procedure(zero_procedure(1'b0, 1'b1), GAP_RANDOM, "reset_all procedure after mdm_rst_n");
+    finish_streams(procedure_ns(2), "reset_all mdm_rst_n alone");
+    reg_check(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF, "reset_all CTRL kept through mdm_rst_n");
+
+    // the subspace rounds of paths 0 and 1 run from about 8,000 to 15,000 cycles into processing
+    allow_time(procedure_ns(1), "reset_all eng_rst_n alone");
+    send_procedure(zero_procedure(1'b0, 1'b1), GAP_NONE, "reset_all procedure cut by eng_rst_n");
+    do begin
+      wait_eng_cycles(20);
+      reg_read(REG_STATUS, status);
+    end while (status[3] !== 1'b1);
+    wait_eng_cycles(8000 + int'($urandom_range(6000)));
+    engine_reset_probed(250.0, "reset_all eng_rst_n alone");
+    wait_ports_up("reset_all eng_rst_n alone recovery");
+    check_engine_cleared("reset_all eng_rst_n alone");
+    note("reset_all", "each reset alone at its minimum length, the engine's during processing");
+  endtask
+
+  // A model case after the last engine reset shows that nothing of the
+  // random start or of the resets reaches the results.
+  task automatic reset_all_case();
+    int sent;
+    predict_on = 1'b0;
+    stream_clear();
+    load_case(case_name);
+    case_program(32'h0);
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 70;
+    allow_time(case_time_ns(case_words_of(WORD_HEADER)), {case_name, " after the resets"});
+    tone_stream(case_tone_list(), GAP_RANDOM, 0, sent);
+    finish_streams(case_time_ns(case_words_of(WORD_HEADER)), case_name);
+    sink_mode = SINK_READY;
+    profile_check(case_name, 1'b0, 1);
+    case_final_checks(0, case_name);
   endtask

@@ -171,12 +171,39 @@
     $asserton;
   endtask
 
+  // A procedure whose last tone was taken may still be open in the engine
+  // while that tone waits in the FIFO, and a link going down then closes it
+  // as aborted instead. Its ABORT is optional and its results are too.
+  function automatic void link_down_closing(input int group);
+    expect_t entry;
+    int lost;
+    int number;
+    if (!predict_on || predictor.open || tracker.open || predictor.closed == 0) return;
+    lost = tones_maybe_lost(tracker.current, $realtime);
+    if (lost == 0) return;
+    number = predictor.current;
+    entry = expect_exact(abort_word(number, saturate(predictor.accepted, 511), 1'b1));
+    entry.optional = 1'b1;
+    entry.group = group;
+    entry.ranged = 1'b1;
+    entry.mask[51:43] = '0;
+    entry.range_lsb = 43;
+    entry.range_width = 9;
+    entry.high = int'(entry.word[51:43]);
+    entry.low = (entry.high > lost) ? entry.high - lost : 0;
+    stream_expect[0].push_back(entry);
+    for (int i = stream_index[1]; i < stream_expect[1].size(); i++) begin
+      if (int'(stream_expect[1][i].word[59:52]) == number) stream_expect[1][i].optional = 1'b1;
+    end
+  endfunction
+
   // The engine may close an open procedure as aborted while its reset
   // drains, so that ABORT is optional and may pass a reject in flight.
   task automatic pulse_eng_reset(input real low_ns);
     eng_rst_n = 1'b0;
     eng_fall_time = $realtime;
     eng_rise_time = FAR;
+    link_down_closing((predict_group != 0) ? predict_group : 1);
     link_down(1'b1, (predict_group != 0) ? predict_group : 1, 1'b1);
     #(low_ns);
     eng_rst_n = 1'b1;
@@ -207,6 +234,7 @@
     mdm_fall_time = $realtime;
     mdm_rise_time = FAR;
     tone_valid = 1'b0;
+    link_down_closing(predict_group);
     link_down(abort_optional, predict_group, 1'b0);
     #1.0;
     if (tone_ready !== 1'b0) fail($sformatf("1 ns into mdm_rst_n: expected tone_ready 0, seen %b", tone_ready));
