@@ -6,14 +6,14 @@ foreshore_pbr,bench_traffic_start_ns,64788
 foreshore_pbr,cell_area_um2,1.30034e+06
 foreshore_pbr,core_area_um2,8.44194e+06
 foreshore_pbr,die_area_um2,8.5086e+06
-foreshore_pbr,excepted_endpoints,17068
-foreshore_pbr,exceptions,18
-foreshore_pbr,hold_slack_ns,0.097758
+foreshore_pbr,excepted_endpoints,17079
+foreshore_pbr,exceptions,19
+foreshore_pbr,hold_slack_ns,0.101179
 foreshore_pbr,max_delays_ns,10
 foreshore_pbr,period_ns,10
 foreshore_pbr,power_mw,270.922
 foreshore_pbr,procedure_cycles_to_budget,0.883978
-foreshore_pbr,setup_slack_ns,0.27644
+foreshore_pbr,setup_slack_ns,0.010708
 foreshore_pbr,synth_cells,95081
 foreshore_pbr,timed_endpoints,106722
 foreshore_pbr,wire_length_um,8.30914e+06
