@@ -30,10 +30,12 @@ endef
 
 readme-picture: doc/images/layout.png
 
+include eco/eco.mk
+
 .PHONY: model-check readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
 	clock-tree global-route route eco final gds layout-picture \
 	picture power-sources early floorplan-check floorplan-check-bad utilization utilization-bad clock-report \
-	clock-report-bad ci signoff clean-flow
+	clock-report-bad ci signoff clean-flow lane-checks
 
 all: gds picture floorplan-check
 
@@ -144,13 +146,14 @@ doc/images/layout.png: $(REPORTS)/layout.png
 	@mkdir -p doc/images
 	convert $< -resize 640x640 $@
 
-# IR-drop feed points for the sign-off configuration, from the met4 supply pins of the grid
+# IR-drop feed points for the sign-off configurations, from the met4 supply pins of the grid
 power-sources: $(LAYOUT)/2_pdn.odb flow/power_sources.tcl
 	$(call stage,flow/power_sources.tcl,$<,$(LAYOUT)/power_sources.odb)
-	sed -i '/^# Feed points for IR drop/,$$d' signoff/$(TOP).toml
-	echo "# Feed points for IR drop, made by 'make power-sources' from the met4 supply pins" >> signoff/$(TOP).toml
-	cat $(REPORTS)/power_sources.toml >> signoff/$(TOP).toml
+	sed -i '/^# Feed points for IR drop/,$$d' signoff/$(TOP).common.toml
+	echo "# Feed points for IR drop, made by 'make power-sources' from the met4 supply pins" >> signoff/$(TOP).common.toml
+	cat $(REPORTS)/power_sources.toml >> signoff/$(TOP).common.toml
 	$(SIGNOFF) validate signoff/$(TOP).toml
+	$(SIGNOFF) validate signoff/$(TOP)_eco.toml
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED).odb
@@ -278,14 +281,31 @@ ci: floorplan-check-bad utilization-bad model-check
 	$(MAKE) clock-report PARASITICS=$(CI_SIGNOFF)/layout/parasitics
 	$(MAKE) clock-report-bad
 	$(MAKE) equivalence equivalence-bad
-	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad
+	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad lane-checks
+	$(MAKE) eco-bench eco-model-check
+	$(MAKE) eco-equivalence eco-equivalence-bad eco-scan-sim
 
 # the whole sign-off from this checkout, then the project's own checks on the same layout; a failure of
 # the command is reported after the own checks have run
+# Both revisions from this checkout: the base layout, the change order on it, the sign-off command on each
+# side by side, then the project's own checks and the hand-off views of both. A failure is reported once
+# all have run. The ECO revision records its figures, which have no earlier run to match, when
+# SIGNOFF_ECO_RECORD=--record is given.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ECO_RECORD ?=
 signoff: gds
+	$(MAKE) eco-final
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_RECORD) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
+	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim lane-checks || status=1; \
+	$(MAKE) eco-equivalence eco-scan-sim eco-counts || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=$(abspath $(ECO_LAYOUT))/11_eco_change.odb \
+		HANDOFF_GDS=$(abspath $(ECO_FINAL)).gds || status=1; \
 	exit $$status
 
 # the reference model's self-test, which also replays every generated case
@@ -294,6 +314,26 @@ model-check:
 
 clean-flow:
 	rm -rf $(SYNTH) $(LAYOUT) $(REPORTS) $(VIEWS)
+
+# The lane checks name signals inside the RTL, which the sign-off's bench may not do, since that bench
+# also runs on netlists. They run here on the RTL alone: each lane's gated clock stays still while the
+# MUSIC unit is idle, and every accumulate mode clears in the engine reset.
+LANE_RUN = +test=reset_all +case=rank_one
+BENCH_SOURCES = python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	print(" ".join(d["files"] + b["files"] + ["-I" + i for i in b["inc"]]))'
+
+lane-checks:
+	@mkdir -p $(BUILD_SIM)/lanes
+	sources="$$($(BENCH_SOURCES))"; \
+	$(call SIMULATE,foreshore_pbr_tb,-DPBR_TB_RTL_CHECKS $(SRAM_MODELS) $$sources $(LANE_RUN) +period_ns=10) \
+		> $(BUILD_SIM)/lanes/lanes.log 2>&1 < /dev/null; status=$$?; \
+	grep -h "lanes" $(BUILD_SIM)/lanes/lanes.log | tail -1; \
+	if [ $$status = 0 ] && grep -q "^BENCH PASS" $(BUILD_SIM)/lanes/lanes.log \
+		&& ! grep -q "BENCH FAIL" $(BUILD_SIM)/lanes/lanes.log; then \
+		echo "lane-checks: pass"; \
+	else \
+		echo "lane-checks: fail (exit $$status), see $(BUILD_SIM)/lanes/lanes.log"; exit 1; \
+	fi
 
 # gate-level simulations of a netlist: scan shift through every chain, and power-up reset in four states
 NETLIST_SIM ?= $(LAYOUT)/final.v
@@ -364,7 +404,7 @@ DROP_DIR = $(REPORTS)/drop
 drop-study:
 	@mkdir -p $(DROP_DIR)
 	for net in VPWR VGND; do \
-		python3 scripts/drop_inputs.py --config signoff/$(TOP).toml --ir-script $(DROP_FROM)/ir/$$net.tcl --net $$net \
+		python3 scripts/drop_inputs.py --config signoff/$(TOP).common.toml --ir-script $(DROP_FROM)/ir/$$net.tcl --net $$net \
 			--feeds $(DROP_DIR)/$$net.feeds --power $(DROP_DIR)/$$net.power || exit 1; \
 		env STAGE_IN=$(DROP_DB) DROP_NET=$$net DROP_POWER=$(DROP_DIR)/$$net.power DROP_FEEDS=$(DROP_DIR)/$$net.feeds \
 			DROP_OUT=$(DROP_DIR)/$$net.voltage.csv $(PLACE_AND_ROUTE) flow/drop_study.tcl > $(DROP_DIR)/$$net.log 2>&1 \
@@ -374,7 +414,7 @@ drop-study:
 # Hand-off views of one revision of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
 #
 # The base revision is the default. The change-order revision gets its own name and database, for example
-#   make handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=build/eco/layout/10_eco.odb HANDOFF_GDS=build/eco/layout/final.gds
+#   make handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=build/eco/layout/11_eco_change.odb HANDOFF_GDS=build/eco/layout/final.gds
 
 HANDOFF_NAME ?= $(TOP)
 HANDOFF_DB ?= $(ECO).odb

@@ -1,0 +1,34 @@
+"""Writes the design.json of the change order's source tree from the base revision's."""
+
+import json
+import pathlib
+import sys
+
+SOURCE = sys.argv[1]
+base = json.loads(pathlib.Path(SOURCE, "design.json").read_text())
+
+
+def moved(paths):
+    return [f"{SOURCE}/{path}" for path in paths]
+
+
+design = dict(base)
+design["files"] = moved(base["files"])
+design["model"] = f"{SOURCE}/{base['model']}"
+bench = dict(base["bench"])
+bench["files"] = moved(bench["files"])
+bench["inc"] = moved(bench["inc"])
+bench["data"] = moved(bench["data"])
+
+# The host run goes on with the history case, which keeps the runs at twelve.
+runs = []
+for run in bench["plusargs"]:
+    if run == "+test=host":
+        run = "+test=host +case=history"
+    if "+case=" in run:
+        run += f" +cases={SOURCE}/tests/cases"
+    runs.append(run)
+bench["plusargs"] = runs
+design["bench"] = bench
+
+pathlib.Path(SOURCE, "design.json").write_text(json.dumps(design, indent=2) + "\n")

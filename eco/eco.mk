@@ -1,0 +1,148 @@
+# Change order: the ECO revision's source, bench and model, and its layout on the base database
+
+ECO_BASE ?= build/flow
+ECO_BUILD ?= build/eco
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_SOURCE_JSON = $(ECO_SOURCE)/design.json
+ECO_BENCH = $(ECO_BUILD)/bench
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
+
+# The base is named by its absolute path, which matches none of the Makefile's targets, so that an ECO
+# target never rebuilds the signed-off layout when a base source is newer than it.
+ECO_BASE_DIR = $(abspath $(ECO_BASE))
+ECO_VIEWS = $(ECO_BASE_DIR)/views
+ECO_BASE_DB = $(ECO_BASE_DIR)/layout/10_eco.odb
+ECO_BASE_DEF = $(ECO_BASE_DIR)/layout/final.def
+ECO_BASE_NETLIST = $(ECO_BASE_DIR)/layout/final.v
+ECO_SYNTH = $(ECO_BUILD)/synth
+ECO_NETLIST = $(ECO_SYNTH)/$(TOP).v
+ECO_LAYOUT = $(ECO_BUILD)/layout
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_EDITS = $(ECO_BUILD)/patch/edits.txt
+ECO_FINAL = $(ECO_LAYOUT)/final
+ECO_SIGNOFF = build/signoff/$(TOP)_eco
+ECO_COMMON = flow/open.tcl flow/settings.tcl $(FUNC_SDC)
+CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# The sub-makes take the base's views as they are (-o), so that an ECO build never rewrites them.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_VIEWS)/stamp BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS)
+
+# patched RTL files, in the shell, and at parse time for prerequisites (empty until the copy exists)
+ECO_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE_JSON)
+ECO_SOURCES = $$($(ECO_FILES))
+ECO_SOURCE_FILES = $(shell $(ECO_FILES) 2>/dev/null)
+
+.PHONY: eco-source eco-bench eco-model-check eco-change eco-final eco-equivalence eco-equivalence-bad \
+	eco-proof-final eco-proof-base eco-counts eco-scan-sim
+
+# patched copy of the base revision's RTL, bench, model and cases
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	cp eco/tb/*.svh $(ECO_SOURCE)/tb/
+	cp -r eco/cases/* $(ECO_SOURCE)/tests/cases/
+	python3 eco/design_json.py $(ECO_SOURCE)
+
+$(ECO_SOURCE_JSON):
+	$(MAKE) --no-print-directory eco-source
+
+# every run of the ECO bench on the patched RTL, four-state
+ECO_RUNS = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))'
+ECO_SIM_SOURCES = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+	print(" ".join(d["files"] + b["files"] + ["-I" + i for i in b["inc"]]))'
+
+eco-bench: eco-source
+	@mkdir -p $(ECO_BENCH)
+	rm -f $(ECO_BENCH)/*.log
+	$(ECO_RUNS) $(ECO_SOURCE_JSON) > $(ECO_BENCH)/runs.txt
+	sources="$$($(ECO_SIM_SOURCES) $(ECO_SOURCE_JSON))"; \
+	status=0; \
+	while read -r run; do \
+		name=$$(echo "$$run" | sed -e 's/ +cases=[^ ]*//' -e 's/+//g' -e 's/ /,/g'); \
+		$(call SIMULATE,foreshore_pbr_tb,$(SRAM_MODELS) $$sources $$run +period_ns=10) \
+			> $(ECO_BENCH)/$$name.log 2>&1 < /dev/null; \
+		if tail -n 3 $(ECO_BENCH)/$$name.log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(ECO_BENCH)/$$name.log; then \
+			echo "eco-bench: $$name: pass"; \
+		else \
+			echo "eco-bench: $$name: fail"; grep -m 3 "ERROR\|error" $(ECO_BENCH)/$$name.log; status=1; \
+		fi; \
+	done < $(ECO_BENCH)/runs.txt; \
+	exit $$status
+
+# the patched model's self-test, which also replays every case of the ECO revision
+eco-model-check: eco-source
+	cd $(ECO_SOURCE) && python3 model/test_model.py
+
+eco-change: $(ECO_FINAL).v $(ECO_BUILD)/base.def
+
+# the base revision's sign-off layout, where the frozen check starts
+$(ECO_BUILD)/base.def: $(ECO_BASE_DEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# synthesis of the patched RTL with the project's own script and settings
+$(ECO_NETLIST): $(ECO_SOURCE_JSON) $(ECO_SOURCE_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(ECO_MAKE) synthesis SOURCES="$(ECO_SOURCES)"
+
+# edit list: new registers, registers whose next state changed, and the fan-in cones that the base lacks
+$(ECO_EDITS): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-def $(ECO_BASE_DEF) --new $(ECO_NETLIST) \
+		--liberty $(CELL_LIBERTY) $(wildcard $(ECO_VIEWS)/*.lib) --settings flow/settings.tcl \
+		--held $(EQ_HELD) --dropped $(EQ_DROPPED) --edits $@ \
+		> $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	cat $(@D)/patch.log
+
+# the edits on the base database, placed beside their connections and routed incrementally
+$(ECO_LAYOUT)/11_eco_change.odb: $(ECO_EDITS) $(ECO_BASE_DB) flow/eco_change.tcl $(ECO_COMMON)
+	@mkdir -p $(ECO_LAYOUT) $(ECO_REPORTS)
+	env MACRO_VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(ECO_REPORTS) FLOW_SDC="$(FUNC_SDC)" \
+		CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) STAGE_IN=$(ECO_BASE_DB) STAGE_OUT=$@ \
+		$(PLACE_AND_ROUTE) flow/eco_change.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	$(ROUTE_SUMMARY) $(basename $@).log
+	grep -h "^eco change" $(basename $@).log
+
+# routed netlists, extracted timing and reports, as for the base
+$(ECO_FINAL).v: $(ECO_LAYOUT)/11_eco_change.odb flow/finish.tcl $(ECO_COMMON)
+	cp $(ECO_LAYOUT)/11_eco_change.def $(ECO_FINAL).def
+	env MACRO_VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(ECO_REPORTS) FLOW_SDC="$(FUNC_SDC)" \
+		CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ \
+		$(PLACE_AND_ROUTE) flow/finish.tcl > $(ECO_FINAL).log 2>&1 || { tail -20 $(ECO_FINAL).log; exit 1; }
+	cat $(ECO_REPORTS)/final_slack.rpt
+
+eco-final: $(ECO_FINAL).gds
+$(ECO_FINAL).gds: $(ECO_FINAL).v flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL).def --views $(ECO_VIEWS) --out $@
+
+# proof of the ECO netlist against the patched RTL, with the Makefile's reference and proof run in the
+# ECO folder, guided by the stages of the ECO's synthesis
+eco-equivalence: $(ECO_FINAL).v .WAIT eco-proof-final
+
+# the same proof must refuse the base netlist, which lacks the change; with the new registers missing
+# the checker finds no relation between the registers and ends without an answer (exit 2), which fails
+eco-equivalence-bad: $(ECO_FINAL).v .WAIT eco-proof-base
+
+eco-proof-final eco-proof-base: BUILD = $(ECO_BUILD)
+eco-proof-final eco-proof-base: VIEWS = $(ECO_VIEWS)
+
+eco-proof-final:
+	$(ECO_MAKE) $(REFERENCE_V) SOURCES="$(ECO_SOURCES)"
+	$(call prove,$(ECO_FINAL).v,$(EQUIVALENCE_DIR)/netlist)
+
+eco-proof-base:
+	$(ECO_MAKE) $(REFERENCE_V) SOURCES="$(ECO_SOURCES)"
+	! { $(call prove,$(ECO_BASE_NETLIST),$(EQUIVALENCE_DIR)/bad); } > $(EQUIVALENCE_DIR)/bad.log 2>&1
+	cat $(EQUIVALENCE_DIR)/bad.log
+	grep -q "^equivalence: \(differs\|no answer\)" $(EQUIVALENCE_DIR)/bad.log
+	@echo "equivalence check refused the base netlist against the changed RTL, as it must"
+
+# cell counts of the change, from the frozen check of the ECO's sign-off run
+eco-counts:
+	python3 scripts/eco_counts.py $(ECO_SIGNOFF)/report.json
+
+# scan shift through every chain of the ECO netlist, in which one engine chain holds the new flops
+eco-scan-sim: $(ECO_FINAL).v
+	$(MAKE) --no-print-directory scan-sim NETLIST_SIM=$(ECO_FINAL).v BUILD_SIM=$(ECO_BUILD)/sim

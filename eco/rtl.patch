@@ -1,0 +1,308 @@
+diff -ruN a/rtl/foreshore_pbr.sv b/rtl/foreshore_pbr.sv
+--- a/rtl/foreshore_pbr.sv	2026-12-24 19:56:21.322716997 +0000
++++ b/rtl/foreshore_pbr.sv	2026-12-24 20:02:38.400997489 +0000
+@@ -180,6 +180,7 @@
+   logic        replay_check;
+   logic [15:0] cfo_rate;
+   logic [3:0]  amp_ratio;
++  logic [2:0]  history_ratio;
+   logic [3:0]  slope_tol;
+   logic [7:0]  replay_tol;
+   logic [2:0]  peak_shift;
+@@ -194,6 +195,7 @@
+   logic        music_busy;
+   logic        event_done;
+   logic        event_reject;
++  logic        event_history;
+   logic        event_abort;
+ 
+   // procedure hand-over
+@@ -316,6 +318,7 @@
+     .replay_check     (replay_check),
+     .cfo_rate         (cfo_rate),
+     .amp_ratio        (amp_ratio),
++    .history_ratio    (history_ratio),
+     .slope_tol        (slope_tol),
+     .replay_tol       (replay_tol),
+     .peak_shift       (peak_shift),
+@@ -329,6 +332,7 @@
+     .event_done       (event_done),
+     .event_reject     (event_reject),
+     .event_abort      (event_abort),
++    .event_history    (event_history),
+     .hop_req          (host_hop_req),
+     .hop_we           (host_hop_we),
+     .hop_wmask        (host_hop_wmask),
+@@ -358,6 +362,7 @@
+     .replay_check      (replay_check),
+     .cfo_rate          (cfo_rate),
+     .amp_ratio         (amp_ratio),
++    .history_ratio     (history_ratio),
+     .slope_tol         (slope_tol),
+     .replay_tol        (replay_tol),
+     .quality_min       (quality_min),
+@@ -379,6 +384,7 @@
+     .orphans           (orphans),
+     .event_reject      (event_reject),
+     .event_abort       (event_abort),
++    .event_history     (event_history),
+     .hop_p1_req        (hop_p1_req),
+     .hop_p1_addr       (hop_p1_addr),
+     .hop_p1_rvalid     (hop_p1_rvalid),
+diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
+--- a/rtl/pbr_checker.sv	2026-12-24 19:56:21.322851398 +0000
++++ b/rtl/pbr_checker.sv	2026-12-24 20:02:38.399673280 +0000
+@@ -34,6 +34,7 @@
+   input  logic             replay_check,
+   input  logic [15:0]      cfo_rate,
+   input  logic [3:0]       amp_ratio,
++  input  logic [2:0]       history_ratio,
+   input  logic [3:0]       slope_tol,
+   input  logic [7:0]       replay_tol,
+ 
+@@ -63,7 +64,8 @@
+ 
+   // verdict in cycle 10
+   output logic             verdict_valid,
+-  output logic [5:0]       verdict_reasons,
++  output logic [6:0]       verdict_reasons,
++  output logic             verdict_channel_ok,
+   output logic             rej_event,
+   output logic [1:0]       rej_event_path,
+   output logic [6:0]       rej_event_channel,
+@@ -534,6 +536,32 @@
+     cq_magnitude <= absolute23(cq);
+   end
+ 
++  // history ratio
++  // The rule compares bits 14:7 of the magnitudes and leaves out magnitudes
++  // of 32768 and more, which only products close to full scale reach. The
++  // extra step in the limit covers the dropped low bits, so a tone that is
++  // within the ratio at full precision is never rejected by it. We test
++  // |y - h| - 1 > L, the larger of y - h - 1 and h - y - 1 against the
++  // limit, so that the ratio field enters only at the last compare.
++  logic [7:0] y_reduced;
++  logic [7:0] history_reduced;
++  logic [6:0] history_limit;
++  logic [8:0] history_above;
++  logic [8:0] history_below;
++  logic [8:0] history_distance;
++  logic       history_in_range;
++  logic       history_ratio_fail;
++
++  assign y_reduced = y_magnitude[14:7];
++  assign history_reduced = history_magnitude[14:7];
++  assign history_limit = 7'((history_reduced >> 1) >> ~history_ratio);
++  assign history_above = {1'b0, y_reduced} + {1'b1, ~history_reduced};
++  assign history_below = {1'b0, history_reduced} + {1'b1, ~y_reduced};
++  assign history_distance = history_above[8] ? history_below : history_above;
++  assign history_in_range = !y_magnitude[15] && !history_magnitude[15];
++  assign history_ratio_fail = (history_ratio != 3'd0) && history_in_range && !history_distance[8]
++                           && (history_distance[7:0] > {1'b0, history_limit});
++
+   // verdict
+   logic low_takes_part;
+   logic high_takes_part;
+@@ -557,9 +585,11 @@
+     verdict_reasons[REASON_SLOPE] = channel_ok && slope_check && low_takes_part && high_takes_part
+                                  && !slope_skip && !slope_pass;
+     verdict_reasons[REASON_REPLAY] = channel_ok && replay_check && history_takes_part && replay_match;
++    verdict_reasons[REASON_HISTORY] = channel_ok && amp_check && history_takes_part && history_ratio_fail;
+   end
+ 
+   assign verdict_valid = stage[10];
++  assign verdict_channel_ok = channel_ok;
+   assign rej_event = stage[10] && (verdict_reasons != '0);
+   assign rej_event_path = path;
+   assign rej_event_channel = channel;
+diff -ruN a/rtl/pbr_intake.sv b/rtl/pbr_intake.sv
+--- a/rtl/pbr_intake.sv	2026-12-24 19:56:21.323133356 +0000
++++ b/rtl/pbr_intake.sv	2026-12-24 20:02:38.399764471 +0000
+@@ -26,6 +26,7 @@
+   input  logic             replay_check,
+   input  logic [15:0]      cfo_rate,
+   input  logic [3:0]       amp_ratio,
++  input  logic [2:0]       history_ratio,
+   input  logic [3:0]       slope_tol,
+   input  logic [7:0]       replay_tol,
+   input  logic [1:0]       quality_min,
+@@ -53,6 +54,7 @@
+   output logic [7:0]       orphans,
+   output logic             event_reject,
+   output logic             event_abort,
++  output logic             event_history,
+ 
+   // hop memory port 1
+   output logic             hop_p1_req,
+@@ -307,7 +309,8 @@
+   logic        received_high;
+   logic        received_history;
+   logic        verdict_valid;
+-  logic [5:0]  verdict_reasons;
++  logic [6:0]  verdict_reasons;
++  logic        verdict_channel_ok;
+   logic [31:0] product_word;
+   logic [31:0] reflector_word;
+ 
+@@ -332,6 +335,7 @@
+     .replay_check       (replay_check),
+     .cfo_rate           (cfo_rate),
+     .amp_ratio          (amp_ratio),
++    .history_ratio      (history_ratio),
+     .slope_tol          (slope_tol),
+     .replay_tol         (replay_tol),
+     .received_low       (received_low),
+@@ -352,6 +356,7 @@
+     .refl_p1_rdata      (refl_p1_rdata),
+     .verdict_valid      (verdict_valid),
+     .verdict_reasons    (verdict_reasons),
++    .verdict_channel_ok (verdict_channel_ok),
+     .rej_event          (rej_event),
+     .rej_event_path     (rej_event_path),
+     .rej_event_channel  (rej_event_channel),
+@@ -394,8 +399,13 @@
+     end
+   end
+ 
++  // The history reason shares the register of the channel reason. Only
++  // tones on channels 0 to 78 are tested against their history, so the
++  // checker's channel check tells the two apart when the REJECT word is
++  // built. The checker holds it until the next tone is loaded, which is
++  // after the write cycle.
+   always_ff @(posedge clk) begin
+-    reject_reasons <= verdict_reasons;
++    reject_reasons <= verdict_reasons[5:0] | {5'd0, verdict_reasons[REASON_HISTORY]};
+   end
+ 
+   // bank writes in cycle 11
+@@ -604,6 +614,8 @@
+   logic        abort_cause;
+   logic [63:0] abort_word;
+   logic [63:0] reject_word;
++  logic        channel_reason;
++  logic        history_reason;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -628,11 +640,14 @@
+   end
+ 
+   assign abort_word = {RES_ABORT, abort_number, abort_accepted, abort_cause, 42'd0};
++  assign channel_reason = reject_reasons[REASON_CHANNEL] && !verdict_channel_ok;
++  assign history_reason = reject_reasons[REASON_CHANNEL] && verdict_channel_ok;
+   assign reject_word = {RES_REJECT, number_at(slot_number, tone_slot), tone_path, tone_channel, tone_step,
+-                        reject_reasons, 30'd0};
++                        reject_reasons[5:1], channel_reason, history_reason, 29'd0};
+   assign queue_push = abort_push || write_reject;
+   assign queue_word = abort_push ? abort_word : reject_word;
+   assign event_reject = write_reject;
++  assign event_history = write_reject && history_reason;
+   assign event_abort = abort_push;
+ 
+   // checks
+diff -ruN a/rtl/pbr_pkg.sv b/rtl/pbr_pkg.sv
+--- a/rtl/pbr_pkg.sv	2026-12-24 19:56:21.324464579 +0000
++++ b/rtl/pbr_pkg.sv	2026-12-24 20:02:38.399981377 +0000
+@@ -32,12 +32,13 @@
+   localparam logic [3:0] RES_ABORT = 4'h4;
+ 
+   // reject reason bits
+-  localparam int REASON_BITS = 6;
++  localparam int REASON_BITS = 7;
+   localparam int REASON_CHANNEL = 0;
+   localparam int REASON_HOP = 1;
+   localparam int REASON_DUPLICATE = 2;
+   localparam int REASON_AMPLITUDE = 3;
+   localparam int REASON_SLOPE = 4;
+   localparam int REASON_REPLAY = 5;
++  localparam int REASON_HISTORY = 6;
+ 
+ endpackage
+diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
+--- a/rtl/pbr_regs.sv	2026-12-24 19:56:21.324694310 +0000
++++ b/rtl/pbr_regs.sv	2026-12-24 20:02:38.400599975 +0000
+@@ -27,6 +27,7 @@
+   output logic              replay_check,
+   output logic [15:0]       cfo_rate,
+   output logic [3:0]        amp_ratio,
++  output logic [2:0]        history_ratio,
+   output logic [3:0]        slope_tol,
+   output logic [7:0]        replay_tol,
+   output logic [2:0]        peak_shift,
+@@ -42,6 +43,7 @@
+   input  logic              event_done,
+   input  logic              event_reject,
+   input  logic              event_abort,
++  input  logic              event_history,
+ 
+   // u_hop port 0
+   output logic              hop_req,
+@@ -83,6 +85,8 @@
+   logic [15:0][31:0] read_words;
+   logic [5:0]        ctrl;
+   logic [7:0]        done_count;
++  logic [7:0]        history_rejects;
++  logic              history_clear;
+   logic [2:0]        irq_enable;
+   logic [2:0]        irq_status;
+   logic [2:0]        irq_enable_next;
+@@ -113,12 +117,27 @@
+   assign irq_status_next = (irq_status & ~irq_clear) | irq_events;
+   assign irq_enable_next = write_word[IRQ_ENABLE] ? reg_wdata[2:0] : irq_enable;
+ 
++  // history rejects
++  // A clear in the cycle of a reject leaves that reject counted.
++  assign history_clear = write_word[AMP] && reg_wdata[7];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      history_rejects <= 8'd0;
++    end else if (history_clear) begin
++      history_rejects <= {7'd0, event_history};
++    end else if (event_history && history_rejects != 8'hff) begin
++      history_rejects <= history_rejects + 8'd1;
++    end
++  end
++
+   // registers
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       ctrl <= 6'h3c;
+       cfo_rate <= 16'd0;
+       amp_ratio <= 4'hc;
++      history_ratio <= 3'd0;
+       slope_tol <= 4'h8;
+       replay_tol <= 8'd0;
+       peak_shift <= 3'd2;
+@@ -138,6 +157,7 @@
+       end
+       if (write_word[AMP]) begin
+         amp_ratio <= reg_wdata[3:0];
++        history_ratio <= reg_wdata[6:4];
+       end
+       if (write_word[SLOPE]) begin
+         slope_tol <= reg_wdata[3:0];
+@@ -173,9 +193,9 @@
+ 
+   // read words
+   assign read_words[CTRL] = {26'd0, ctrl};
+-  assign read_words[STATUS] = {orphans, 8'd0, done_count, 4'd0, ifft_busy || music_busy, busy_slots};
++  assign read_words[STATUS] = {orphans, history_rejects, done_count, 4'd0, ifft_busy || music_busy, busy_slots};
+   assign read_words[CFO] = {16'd0, cfo_rate};
+-  assign read_words[AMP] = {28'd0, amp_ratio};
++  assign read_words[AMP] = {25'd0, history_ratio, amp_ratio};
+   assign read_words[SLOPE] = {28'd0, slope_tol};
+   assign read_words[REPLAY] = {24'd0, replay_tol};
+   assign read_words[PEAK] = {29'd0, peak_shift};
+diff -ruN a/rtl/pbr_result.sv b/rtl/pbr_result.sv
+--- a/rtl/pbr_result.sv	2026-12-24 19:56:21.324856574 +0000
++++ b/rtl/pbr_result.sv	2026-12-24 20:02:38.400675627 +0000
+@@ -12,7 +12,7 @@
+   // reject queue
+   input  logic             queue_push,
+   /* verilator lint_off UNUSEDSIGNAL */
+-  // REJECT and ABORT words have no fields below bit 29, which the change order reserves
++  // REJECT and ABORT words have no fields below bit 29
+   input  logic [63:0]      queue_word,
+   /* verilator lint_on UNUSEDSIGNAL */
+   output logic [2:0]       queue_free,

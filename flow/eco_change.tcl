@@ -1,0 +1,427 @@
+# Change order on the routed base database: the edit list of scripts/eco_patch.py, placed beside its
+# connections with every other cell locked, then routed incrementally and filled again
+
+source flow/open.tcl
+
+set reports $::env(STAGE_REPORTS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# edit list
+set edits {}
+set channel [open $::env(ECO_EDITS)]
+foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    lappend edits [regexp -all -inline {\S+} $line]
+}
+close $channel
+
+# Masters of the base cells. Every cell that still has its own stays locked from the placement of the
+# new cells to the end, since the timing repair too moves cells that are merely placed.
+set base_masters {}
+set base_places {}
+foreach inst [$block getInsts] {
+    dict set base_masters [$inst getName] [[$inst getMaster] getName]
+    dict set base_places [$inst getName] [$inst getLocation]
+}
+set locked {}
+
+set sizable {}
+proc place_changed {} {
+    global base_masters locked sizable
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set status [$inst getPlacementStatus]
+        if {$status ne "PLACED" && ![dict exists $locked $name]} continue
+        if {[dict exists $base_masters $name] && [dict get $base_masters $name] eq [[$inst getMaster] getName]
+            && ![dict exists $sizable $name]} {
+            $inst setPlacementStatus LOCKED
+            dict set locked $name 1
+        } else {
+            $inst setPlacementStatus PLACED
+            dict unset locked $name
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+}
+
+proc unlock {} {
+    global locked
+    foreach name [dict keys $locked] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set locked {}
+}
+
+# remove_fillers leaves the decap cells, which hold most of the free sites. Those within 20 um of a
+# new or resized cell make way for it, and fill comes back once the cells are placed.
+proc clear_room {} {
+    global base_masters
+    set block [ord::get_db_block]
+    set room [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+    set bin [expr {2 * $room}]
+    set decaps {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        if {[string match FILLER_* $name]} {
+            dict lappend decaps "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+        } elseif {![dict exists $base_masters $name] || [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed [list $x $y]
+        }
+    }
+    set cleared {}
+    foreach place $changed {
+        lassign $place x y
+        for {set column [expr {($x - $room) / $bin}]} {$column <= ($x + $room) / $bin} {incr column} {
+            for {set row [expr {($y - $room) / $bin}]} {$row <= ($y + $room) / $bin} {incr row} {
+                if {![dict exists $decaps "$column,$row"]} continue
+                foreach decap [dict get $decaps "$column,$row"] {
+                    lassign [$decap getLocation] decap_x decap_y
+                    if {abs($decap_x - $x) <= $room && abs($decap_y - $y) <= $room} {
+                        dict set cleared [$decap getName] $decap
+                    }
+                }
+            }
+        }
+    }
+    foreach decap [dict values $cleared] {
+        odb::dbInst_destroy $decap
+    }
+    puts "eco change: [dict size $cleared] decap cells make way for [llength $changed] new or resized cells"
+}
+
+# Each new gate moves, a few rounds over, to the median of the pins that its nets reach, so that a
+# chain across the die spreads along its nets. Registers stay beside their clock leaves.
+proc median_of {values} {
+    set values [lsort -integer $values]
+    set count [llength $values]
+    return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
+}
+
+proc settle {insts} {
+    for {set round 0} {$round < 8} {incr round} {
+        foreach inst $insts {
+            if {[[$inst getMaster] isSequential]} continue
+            set xs {}
+            set ys {}
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} continue
+                    lassign [[$other getInst] getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+                foreach port [$net getBTerms] {
+                    lassign [$port getFirstPinLocation] found x y
+                    if {$found} {
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+            }
+            if {[llength $xs]} {
+                $inst setLocation [median_of $xs] [median_of $ys]
+            }
+        }
+    }
+}
+
+proc report_slack_line {name} {
+    set line {}
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+            lappend line "$delay $corner [format %.3f [get_property $path slack]]"
+        }
+    }
+    puts "eco change: $name: worst slack [join $line {, }]"
+}
+
+proc inst_of {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco change: no instance $name"
+    }
+    return $inst
+}
+
+proc net_of {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco change: no net $name"
+    }
+    return $net
+}
+
+# Nets whose pins change or move lose their wires, so that the router draws them again.
+set touched {}
+proc touch {net} {
+    global touched
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# nets and cells
+set added {}
+foreach edit $edits {
+    lassign $edit kind name master x y
+    switch $kind {
+        net {
+            if {[$block findNet $name] ne "NULL"} {
+                error "eco change: net $name is in the base already"
+            }
+            odb::dbNet_create $block $name
+        }
+        cell {
+            set cell [$db findMaster $master]
+            if {$cell eq "NULL"} {
+                error "eco change: no cell $master"
+            }
+            set inst [odb::dbInst_create $block $cell $name]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            lappend added $inst
+        }
+    }
+}
+
+# A register whose new function needs another kind of flop keeps its name, place, clock and scan pins.
+set replaced 0
+foreach edit $edits {
+    lassign $edit kind name master
+    if {$kind ne "replace"} continue
+    set inst [inst_of $name]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [[$term getMTerm] getSigType] ni {POWER GROUND}} {
+            dict set nets [[$term getMTerm] getName] $net
+            touch $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict for {pin net} $nets {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL"} {
+            $term connect $net
+        }
+    }
+    lappend added $inst
+    incr replaced
+}
+
+# connections
+set connected 0
+foreach edit $edits {
+    lassign $edit kind name pin net_name
+    if {$kind ne "connect"} continue
+    set term [[inst_of $name] findITerm $pin]
+    if {$term eq "NULL"} {
+        error "eco change: $name has no pin $pin"
+    }
+    touch [$term getNet]
+    set net [net_of $net_name]
+    $term connect $net
+    touch $net
+    incr connected
+}
+
+# dead base cells
+set deleted 0
+foreach edit $edits {
+    lassign $edit kind name
+    if {$kind ne "delete"} continue
+    set inst [inst_of $name]
+    foreach term [$inst getITerms] {
+        touch [$term getNet]
+    }
+    odb::dbInst_destroy $inst
+    incr deleted
+}
+foreach inst $added {
+    foreach term [$inst getITerms] {
+        touch [$term getNet]
+    }
+}
+set emptied 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched $name
+        odb::dbNet_destroy $net
+        incr emptied
+    }
+}
+global_connect
+puts "eco change: [llength $added] cells added ($replaced replaced), $connected pins connected, $deleted cells deleted, $emptied nets emptied"
+
+# Base gates that now drive new logic too take more load, so the repair may resize them; every
+# other base cell stays locked.
+foreach inst $added {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set driver [$other getInst]
+            if {[$other isOutputSignal] && [dict exists $base_masters [$driver getName]]
+                && ![[$driver getMaster] isSequential]} {
+                dict set sizable [$driver getName] 1
+            }
+        }
+    }
+}
+puts "eco change: [dict size $sizable] base gates that drive new logic may be resized"
+
+# placement of the new cells
+settle $added
+clear_room
+place_changed
+check_placement -verbose
+
+# incremental route of the touched nets
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco change: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# The copied cells come with the sizes that synthesis gave them for ideal wires, and the reason bit
+# crosses from the checker to the intake's registers, so the new logic is repaired on the global
+# routes before any of it is routed in detail.
+estimate_parasitics -global_routing
+report_slack_line placed
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+clear_room
+place_changed
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack_line repaired_global
+detailed_route -output_drc $reports/eco_change_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+# Rerouted long nets can break the antenna rules again, so diodes go in until none is needed.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $reports/eco_change_antennas.rpt]
+    if {$violations == 0} break
+    set diodes [repair_antennas $antenna_diode -ratio_margin $antenna_margin]
+    puts "eco change: antenna round $round, $violations violations, [llength $diodes] diodes"
+    detailed_route -output_drc $reports/eco_change_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
+}
+
+# decap and fill in the gaps that are left
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Timing on the extracted wires; a repair runs only if the new logic misses.
+set judged {}
+proc judge {name} {
+    global reports max_rc_rules judged
+    lappend judged $name
+    extract_parasitics -for_timing -ext_model_file $max_rc_rules
+    set out [open $reports/eco_change_slack_$name.rpt w]
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+            puts $out "worst slack $delay $corner [format %.3f [get_property $path slack]]"
+        }
+    }
+    close $out
+    report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+        > $reports/eco_change_paths_$name.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_change_electrical_$name.rpt
+}
+
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match FILLER_* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+judge routed
+set count_before [logic_cells]
+# A last round on the extracted wires, only if the new logic still misses.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    # Hold repair pads every narrow endpoint of the base too, so it runs only on a real miss.
+    if {[sta::worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    clear_room
+    place_changed
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_change_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
+    filler_placement $filler_cells
+    global_connect
+    judge repaired
+    puts "eco change: timing repair, [expr {[logic_cells] - $count_before}] cells more"
+}
+foreach name $judged {
+    set channel [open $reports/eco_change_slack_$name.rpt]
+    puts "eco change: $name: [string map {\n {, }} [string trim [read $channel]]]"
+    close $channel
+}
+check_antennas -report_file $reports/eco_change_antennas.rpt
+unlock
+
+# cell counts against the base, fill left out
+set counts {added 0 resized 0 moved 0 removed 0}
+set present {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER_* $name]} continue
+    dict set present $name 1
+    if {![dict exists $base_masters $name]} {
+        dict incr counts added
+        continue
+    }
+    if {[dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+        dict incr counts resized
+    }
+    if {[dict get $base_places $name] ne [$inst getLocation]} {
+        dict incr counts moved
+    }
+}
+dict for {name master} $base_masters {
+    if {![string match FILLER_* $name] && ![dict exists $present $name]} {
+        dict incr counts removed
+    }
+}
+puts "eco change: cells [string map {\n { }} $counts]"
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

@@ -1,0 +1,1375 @@
+#!/usr/bin/env python3
+"""Works out a functional ECO as an edit list: the gates of a resynthesized netlist that the routed one lacks."""
+
+import argparse
+import fnmatch
+import hashlib
+import heapq
+import re
+import sys
+from collections import defaultdict
+
+from check_floorplan import read_settings
+
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+# The vectors come in segments, and in each one every source has its own chance of a one (in eighths),
+# so that conditions of many terms, such as a reject on a rare rule, still occur.
+SEGMENTS = 16
+BIASES = (1, 2, 4, 4, 6, 7)
+# A signature with fewer ones or zeros than this says too little to be trusted as a match.
+RARE = 32
+KEPT_GROUPS = {"cell", "pin", "bus", "ff", "latch", "statetable"}
+
+
+# Liberty
+
+class LibertyGroup:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attrs = {}
+        self.groups = []
+
+
+SPACE = re.compile(r"(?:\s+|/\*.*?\*/|\\\n)*", re.S)
+WORD = re.compile(r"[A-Za-z_][\w.]*")
+BRACE = re.compile(r"[{}]")
+
+
+def skip_space(text, position):
+    return SPACE.match(text, position).end()
+
+
+def skip_braces(text, position):
+    depth = 0
+    for match in BRACE.finditer(text, position):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return match.end()
+    raise ValueError("unbalanced braces in Liberty")
+
+
+def unquote(value):
+    value = value.strip()
+    return value[1:-1] if value.startswith('"') and value.endswith('"') else value
+
+
+def parse_body(text, position, group):
+    while True:
+        position = skip_space(text, position)
+        if text[position] == "}":
+            return position + 1
+        match = WORD.match(text, position)
+        if not match:
+            raise ValueError(f"Liberty syntax near: {text[position:position + 60]!r}")
+        name = match.group()
+        position = skip_space(text, match.end())
+        if text[position] == ":":
+            position = skip_space(text, position + 1)
+            if text[position] == '"':
+                end = text.index('"', position + 1) + 1
+            else:
+                end = min(index for index in (text.find(";", position), text.find("\n", position)) if index >= 0)
+            group.attrs[name] = unquote(text[position:end])
+            position = skip_space(text, end)
+            if text[position] == ";":
+                position += 1
+        elif text[position] == "(":
+            close = text.index(")", position)
+            inner = text[position + 1:close].strip()
+            args = [unquote(arg) for arg in inner.split(",")] if inner else []
+            position = skip_space(text, close + 1)
+            if text[position] == "{":
+                if name in KEPT_GROUPS:
+                    child = LibertyGroup(name, args)
+                    position = parse_body(text, position + 1, child)
+                    group.groups.append(child)
+                else:
+                    position = skip_braces(text, position)
+            elif text[position] == ";":
+                position += 1
+        else:
+            raise ValueError(f"Liberty syntax near: {text[position:position + 60]!r}")
+
+
+EXPRESSION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w\[\]]*)|([01])|(.))")
+
+
+def compile_function(text):
+    """A Liberty Boolean function as Python code over a dict of W-bit words named e."""
+    tokens = [(name, constant, mark) for name, constant, mark in EXPRESSION_TOKEN.findall(text)
+              if name or constant or mark.strip()]
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else (None, None, None)
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        name, constant, mark = take()
+        if name:
+            code = f"e[{name!r}]"
+        elif constant:
+            code = "M" if constant == "1" else "0"
+        elif mark == "(":
+            code = either()
+            take()
+        elif mark == "!":
+            return f"(M ^ {primary()})"
+        else:
+            raise ValueError(f"bad function {text!r}")
+        while peek()[2] == "'":
+            take()
+            code = f"(M ^ {code})"
+        return code
+
+    def conjunction():
+        terms = [primary()]
+        while True:
+            name, constant, mark = peek()
+            if mark in ("&", "*"):
+                take()
+                terms.append(primary())
+            elif name or constant or mark in ("(", "!"):
+                terms.append(primary())
+            else:
+                return "(" + " & ".join(terms) + ")"
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek()[2] == "^":
+            take()
+            terms.append(conjunction())
+        return "(" + " ^ ".join(terms) + ")"
+
+    def either():
+        terms = [exclusive()]
+        while peek()[2] in ("|", "+"):
+            take()
+            terms.append(exclusive())
+        return "(" + " | ".join(terms) + ")"
+
+    code = either()
+    if position != len(tokens):
+        raise ValueError(f"bad function {text!r}")
+    return code
+
+
+class CellModel:
+    """What the patch needs of a cell: its pins, what kind of cell it is and its functions."""
+
+    def __init__(self, group):
+        self.name = group.args[0]
+        if group.kind == "physical":
+            self.inputs, self.outputs, self.clocks, self.functions = [], {}, set(), {}
+            self.kind, self.identity = "physical", False
+            return
+        self.inputs = []
+        self.outputs = {}
+        self.clocks = set()
+        self.state = None
+        pins = []
+        for child in group.groups:
+            if child.kind == "pin":
+                pins += [(name, child.attrs) for name in child.args]
+            elif child.kind == "bus":
+                for bit_group in child.groups:
+                    for name in bit_group.args:
+                        bits = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+                        attrs = {**child.attrs, **bit_group.attrs}
+                        if bits:
+                            high, low = int(bits.group(2)), int(bits.group(3))
+                            step = 1 if high >= low else -1
+                            pins += [(f"{bits.group(1)}[{bit}]", attrs) for bit in range(low, high + step, step)]
+                        else:
+                            pins.append((name, attrs))
+        for name, attrs in pins:
+            direction = attrs.get("direction")
+            if direction == "input":
+                self.inputs.append(name)
+                if attrs.get("clock") == "true":
+                    self.clocks.add(name)
+            elif direction == "output":
+                function = attrs.get("function")
+                self.outputs[name] = compile_function(function) if function else None
+        flops = [child for child in group.groups if child.kind == "ff"]
+        if flops:
+            flop = flops[0]
+            self.kind = "flop"
+            self.state = (flop.args[0], flop.args[1] if len(flop.args) > 1 else None)
+            self.next_state = compile_function(flop.attrs["next_state"])
+            self.clear = compile_function(flop.attrs["clear"]) if "clear" in flop.attrs else "0"
+            self.preset = compile_function(flop.attrs["preset"]) if "preset" in flop.attrs else "0"
+            self.clocks.add(flop.attrs["clocked_on"].strip("!() "))
+        elif not self.outputs:
+            self.kind = "physical"
+        elif any(function is None for function in self.outputs.values()) or any(
+                child.kind in ("latch", "statetable") for child in group.groups):
+            self.kind = "sequential"
+        else:
+            self.kind = "logic"
+        self.functions = {pin: eval("lambda e, M: " + code) for pin, code in self.outputs.items() if code}
+        if self.kind == "flop":
+            self.next_function = eval("lambda e, M: " + self.next_state)
+            self.clear_function = eval("lambda e, M: " + self.clear)
+            self.preset_function = eval("lambda e, M: " + self.preset)
+        self.identity = False
+        if self.kind == "logic" and len(self.inputs) == 1 and len(self.functions) == 1:
+            probe = word("probe", self.name)
+            self.identity = list(self.functions.values())[0]({self.inputs[0]: probe}, MASK) == probe
+
+
+def read_liberty(paths, wanted, physical):
+    models = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            if name in wanted and name not in models:
+                group = LibertyGroup("cell", [name])
+                parse_body(text, match.end(), group)
+                models[name] = CellModel(group)
+    for name in physical:
+        if name not in models:
+            models[name] = CellModel(LibertyGroup("physical", [name]))
+    missing = sorted(set(wanted) - set(models))
+    if missing:
+        raise ValueError(f"no Liberty model for {', '.join(missing[:5])}")
+    return models
+
+
+# netlists
+
+CONNECTION = re.compile(r"\.\s*([\w$]+)\s*\(([^()]*)\)")
+ITEM = re.compile(r"\\(\S+)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|([A-Za-z_][\w$]*)\s*(?:\[\s*(\d+)\s*\])?")
+
+
+def odb_name(escaped):
+    """The database's spelling of an escaped Verilog name: brackets in it are escaped."""
+    return escaped.replace("[", "\\[").replace("]", "\\]")
+
+
+class Netlist:
+    def __init__(self, path=None):
+        self.path = path
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inputs = []
+        self.outputs = []
+        self.widths = {}
+        if path is None:
+            return
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+        header = re.search(r"\bmodule\s+\S+\s*\(.*?\)\s*;", text, re.S)
+        body = text[header.end():text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            first = statement.split(None, 1)[0]
+            if first in ("input", "output", "inout", "wire"):
+                self.declare(first, statement[len(first):])
+            elif first == "assign":
+                raise ValueError(f"{path}: assign statements are not handled")
+            else:
+                self.instance(statement)
+
+    def declare(self, kind, rest):
+        width = re.match(r"\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]", rest)
+        if width:
+            rest = rest[width.end():]
+        for name in (part.strip() for part in rest.split(",")):
+            name = odb_name(name[1:].strip()) if name.startswith("\\") else name
+            if width:
+                high, low = int(width.group(1)), int(width.group(2))
+                self.widths[name] = (high, low)
+                step = 1 if high >= low else -1
+                bits = [f"{name}[{bit}]" for bit in range(low, high + step, step)]
+            else:
+                bits = [name]
+            if kind == "input":
+                self.inputs += bits
+                for bit in bits:
+                    self.driver[bit] = ("", bit)
+            elif kind == "output":
+                self.outputs += bits
+                for bit in bits:
+                    self.loads[bit].append(("", bit))
+
+    def bits(self, expression):
+        result = []
+        for escaped, constant, name, index in ITEM.findall(expression):
+            if escaped:
+                result.append(odb_name(escaped))
+            elif constant:
+                result.append("1'b1" if constant[-1] == "1" else "1'b0")
+            elif index:
+                result.append(f"{name}[{index}]")
+            elif name in self.widths:
+                high, low = self.widths[name]
+                step = -1 if high >= low else 1
+                result += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+            else:
+                result.append(name)
+        return result
+
+    def instance(self, statement):
+        match = re.match(r"([\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise ValueError(f"{self.path}: cannot read {statement[:80]!r}")
+        master, name, connections = match.groups()
+        name = odb_name(name[1:]) if name.startswith("\\") else name
+        pins = {}
+        for pin, expression in CONNECTION.findall(connections):
+            bits = self.bits(expression)
+            if len(bits) == 1:
+                pins[pin] = bits[0]
+            else:
+                for offset, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
+        self.cells[name] = (master, pins)
+
+    def connect(self, models):
+        """Drivers and loads, once the cells' pin directions are known."""
+        self.driver = {bit: ("", bit) for bit in self.inputs}
+        self.loads = defaultdict(list)
+        for bit in self.outputs:
+            self.loads[bit].append(("", bit))
+        for name, (master, pins) in self.cells.items():
+            model = models[master]
+            known = set(model.inputs) | set(model.outputs)
+            for pin in [pin for pin in pins if pin not in known and f"{pin}[0]" in known]:
+                pins[f"{pin}[0]"] = pins.pop(pin)
+            for pin, net in pins.items():
+                if net.startswith("1'b"):
+                    continue
+                if pin in model.outputs:
+                    if net in self.driver:
+                        raise ValueError(f"{self.path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+
+def word(*parts):
+    size = WIDTH // 8
+    digest = hashlib.shake_256("/".join(parts).encode()).digest(3 * size + SEGMENTS)
+    first, second, third = (int.from_bytes(digest[index * size:(index + 1) * size], "little") for index in range(3))
+    weighted = {1: first & second & third, 2: first & second, 4: first, 6: first | second, 7: first | second | third}
+    segment = WIDTH // SEGMENTS
+    value = 0
+    for index, choice in enumerate(digest[3 * size:]):
+        bits = weighted[BIASES[choice % len(BIASES)]] >> (index * segment) & ((1 << segment) - 1)
+        value |= bits << (index * segment)
+    return value
+
+
+def simulate(netlist, models, held):
+    """W-bit signatures of every net from random values at ports, register states and macro outputs."""
+    values = {"1'b0": 0, "1'b1": MASK}
+    for bit in netlist.inputs:
+        values[bit] = (MASK if held[bit] else 0) if bit in held else word("port", bit)
+    waiting = {}
+    users = defaultdict(list)
+    for name, (master, pins) in netlist.cells.items():
+        model = models[master]
+        if model.kind == "flop":
+            state = word("register", name)
+            environment = {model.state[0]: state}
+            if model.state[1]:
+                environment[model.state[1]] = MASK ^ state
+            for pin, function in model.functions.items():
+                if pin in pins:
+                    values[pins[pin]] = function(environment, MASK)
+        elif model.kind == "sequential":
+            for pin in model.outputs:
+                if pin in pins:
+                    values[pins[pin]] = word("output", name, pin)
+        elif model.kind == "logic":
+            inputs = {pins[pin] for pin in model.inputs if pin in pins}
+            waiting[name] = len(inputs)
+            for net in inputs:
+                users[net].append(name)
+    for net in netlist.loads:
+        if net not in netlist.driver and net not in values:
+            values[net] = 0
+    ready = [name for name, count in waiting.items() if count == 0]
+    pending = {net for net in users if net not in values}
+    for net in [net for net in users if net in values]:
+        for name in users[net]:
+            waiting[name] -= 1
+            if waiting[name] == 0:
+                ready.append(name)
+    order = []
+    while ready:
+        name = ready.pop()
+        order.append(name)
+        master, pins = netlist.cells[name]
+        model = models[master]
+        environment = {pin: values.get(pins.get(pin, "1'b0"), 0) for pin in model.inputs}
+        for pin, function in model.functions.items():
+            net = pins.get(pin)
+            if net is None:
+                continue
+            values[net] = function(environment, MASK)
+            if net in pending:
+                pending.discard(net)
+                for user in users[net]:
+                    waiting[user] -= 1
+                    if waiting[user] == 0:
+                        ready.append(user)
+    unsettled = [name for name, count in waiting.items() if count > 0]
+    if unsettled:
+        raise ValueError(f"{netlist.path}: {len(unsettled)} gates lie on loops or undriven paths, "
+                         f"among them {unsettled[0]}")
+    netlist.order = {name: index for index, name in enumerate(order)}
+    return values
+
+
+def pin_values(pins, model, values):
+    return {pin: values.get(pins.get(pin, "1'b0"), 0) for pin in model.inputs}
+
+
+def cell_sinks(name, master, pins, model, values):
+    """The sink signatures of one register, latch or macro."""
+    result = {}
+    if model.kind == "flop":
+        environment = pin_values(pins, model, values)
+        state = word("register", name)
+        environment[model.state[0]] = state
+        if model.state[1]:
+            environment[model.state[1]] = MASK ^ state
+        result[("next", name)] = model.next_function(environment, MASK)
+        result[("clear", name)] = model.clear_function(environment, MASK)
+        result[("preset", name)] = model.preset_function(environment, MASK)
+    elif model.kind == "sequential":
+        for pin in model.inputs:
+            if pin not in model.clocks:
+                result[("pin", name, pin)] = values.get(pins.get(pin, "1'b0"), 0)
+    return result
+
+
+class Overlay(dict):
+    """Signatures with some nets changed, read through to the rest."""
+
+    def __init__(self, base, changed):
+        super().__init__(changed)
+        self.base = base
+
+    def __missing__(self, net):
+        return self.base[net]
+
+    def get(self, net, default=None):
+        return dict.get(self, net, self.base.get(net, default))
+
+
+def sinks(netlist, models, values, dropped):
+    """Signatures of what the logic feeds: next state of each register, macro and latch inputs, outputs."""
+    result = {}
+    for name, (master, pins) in netlist.cells.items():
+        result.update(cell_sinks(name, master, pins, models[master], values))
+    for bit in netlist.outputs:
+        if not any(bit == pattern or bit.startswith(pattern + "[") for pattern in dropped):
+            result[("port", bit)] = values.get(bit, 0)
+    return result
+
+
+# layout positions of the base
+
+def read_positions(path):
+    """Cell and port positions of a DEF, in um."""
+    cells = {}
+    ports = {}
+    units = 1000.0
+    section = None
+    port = None
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(line.split()[3])
+                elif line.startswith("COMPONENTS"):
+                    section = "cells"
+                elif line.startswith("PINS"):
+                    section = "pins"
+                elif line.startswith("NETS"):
+                    break
+                continue
+            if line.startswith("END"):
+                section = None
+                continue
+            if section == "cells":
+                match = re.match(r"\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM|LOCKED|COVER) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    cells[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+            else:
+                match = re.match(r"\s*- (\S+) ", line)
+                if match:
+                    port = match.group(1)
+                match = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", line)
+                if match and port:
+                    ports[port] = (int(match.group(1)) / units, int(match.group(2)) / units)
+    return cells, ports
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def median(points):
+    def middle(values):
+        values = sorted(values)
+        half = len(values) // 2
+        return values[half] if len(values) % 2 else (values[half - 1] + values[half]) / 2
+    return (middle(x for x, _ in points), middle(y for _, y in points))
+
+
+def rare(signature):
+    ones = bin(signature).count("1")
+    return ones < RARE or ones > WIDTH - RARE
+
+
+class Patch:
+    """The edits that turn the base netlist into one equal to the new netlist."""
+
+    def __init__(self, base, new, models, base_values, new_values, positions, ports, settings):
+        self.base = base
+        self.new = new
+        self.models = models
+        self.base_values = base_values
+        self.new_values = new_values
+        self.positions = positions
+        self.port_positions = ports
+        self.settings = settings
+        self.cells = {}
+        self.nets = set()
+        self.connections = {}
+        self.replaced = {}
+        self.deleted = set()
+        self.realized = {}
+        self.inverted = {}
+        self.place = {}
+        self.reused = set()
+        self.ties = {}
+        self.new_registers = []
+        self.removed_registers = []
+        self.changed_registers = []
+        self.stitches = []
+        self.substitutions = []
+        self.fixed = set()
+        clock_nets = self.clock_nets(base)
+        self.clock = clock_nets
+        self.by_signature = defaultdict(list)
+        for net, (name, pin) in base.driver.items():
+            if net in clock_nets or not base.loads.get(net) and name:
+                continue
+            signature = base_values.get(net)
+            if signature is None:
+                continue
+            self.by_signature[signature].append(net)
+
+    def clock_nets(self, netlist):
+        """Nets that reach a clock pin, through buffers and inverters."""
+        marked = set()
+        pending = []
+        for name, (master, pins) in netlist.cells.items():
+            for pin in self.models[master].clocks:
+                if pin in pins:
+                    pending.append(pins[pin])
+        while pending:
+            net = pending.pop()
+            if net in marked:
+                continue
+            marked.add(net)
+            driver = netlist.driver.get(net)
+            if driver and driver[0]:
+                master, pins = netlist.cells[driver[0]]
+                model = self.models[master]
+                if model.kind == "logic":
+                    pending += [pins[pin] for pin in model.inputs if pin in pins]
+        return marked
+
+    # base nets
+
+    def net_points(self, net):
+        points = []
+        for name, pin in [self.base.driver.get(net)] + self.base.loads.get(net, []):
+            if name is None:
+                continue
+            if name == "":
+                if pin in self.port_positions:
+                    points.append(self.port_positions[pin])
+            elif name in self.positions:
+                points.append(self.positions[name])
+        return points
+
+    def nearest(self, candidates, point):
+        """The candidate net that passes nearest a point, scan-only nets last."""
+        # A gate whose input is rewired computes something else; a register's output keeps its meaning.
+        rewired = {name for name, _ in self.connections if self.models[self.base.cells[name][0]].kind == "logic"}
+        kept = [net for net in candidates if self.base.driver[net][0] not in rewired]
+        if not kept:
+            return None
+        candidates = kept
+        def cost(net):
+            loads = self.base.loads.get(net, [])
+            scan_only = loads and all(pin in ("SCD",) for _, pin in loads)
+            points = self.net_points(net)
+            reach = min((distance(point, other) for other in points), default=1e9) if point else 0.0
+            return (scan_only, reach, net)
+        return min(candidates, key=cost)
+
+    def equal_base(self, signature, point):
+        if signature in (0, MASK) or rare(signature):
+            return None
+        candidates = self.by_signature.get(signature)
+        return self.nearest(candidates, point) if candidates else None
+
+    def is_base(self, net):
+        return net in self.base.driver or net in self.base.loads
+
+    # substitution where the change enters the base logic
+
+    def sink_nets(self, key):
+        """The new netlist's nets behind one sink."""
+        if key[0] == "port":
+            return [key[1]]
+        master, pins = self.new.cells[key[1]]
+        if key[0] == "pin":
+            return [pins[key[2]]]
+        return [pins[pin] for pin in self.functional_pins(self.models[master]) if pin in pins]
+
+    def unmatched_cone(self, net, seen):
+        """The nets of a new cone that have no equal in the base, walked back from one net."""
+        found = []
+        pending = [net]
+        while pending:
+            net = pending.pop()
+            if net in seen or net.startswith("1'b"):
+                continue
+            seen.add(net)
+            signature = self.new_values.get(net, 0)
+            if not rare(signature) and signature in self.by_signature:
+                continue
+            driver = self.new.driver.get(net)
+            if not driver or not driver[0]:
+                continue
+            master, pins = self.new.cells[driver[0]]
+            model = self.models[master]
+            if model.kind != "logic":
+                continue
+            found.append(net)
+            pending += [pins[pin] for pin in model.inputs if pin in pins]
+        return found
+
+    def base_region(self, keys, depth=25):
+        """Base nets within some gates of the given sinks, with their depth."""
+        region = {}
+        pending = []
+        for key in keys:
+            if key[0] == "port":
+                pending.append((key[1], 0))
+                continue
+            master, pins = self.base.cells[key[1]]
+            wanted = [key[2]] if key[0] == "pin" else self.functional_pins(self.models[master])
+            pending += [(pins[pin], 0) for pin in wanted if pin in pins]
+        while pending:
+            net, level = pending.pop()
+            if not net or net in self.clock or region.get(net, depth + 1) <= level:
+                continue
+            region[net] = level
+            driver = self.base.driver.get(net)
+            if level < depth and driver and driver[0]:
+                master, pins = self.base.cells[driver[0]]
+                model = self.models[master]
+                if model.kind == "logic":
+                    pending += [(pins[pin], level + 1) for pin in model.inputs if pin in pins]
+        return region
+
+    def propagate(self, net, value):
+        """The base nets that change when one net takes another value, in order of evaluation."""
+        order = self.base.order
+        changed = {net: value}
+        heap = []
+
+        def schedule(source):
+            for name, _ in self.base.loads.get(source, []):
+                if name in order:
+                    heapq.heappush(heap, (order[name], name))
+
+        schedule(net)
+        done = set()
+        while heap:
+            _, name = heapq.heappop(heap)
+            if name in done:
+                continue
+            done.add(name)
+            master, pins = self.base.cells[name]
+            model = self.models[master]
+            environment = {pin: changed.get(pins.get(pin), self.base_values.get(pins.get(pin, "1'b0"), 0))
+                           for pin in model.inputs}
+            for pin, function in model.functions.items():
+                output = pins.get(pin)
+                if output is None:
+                    continue
+                result = function(environment, MASK)
+                if result != changed.get(output, self.base_values.get(output, 0)):
+                    changed[output] = result
+                    schedule(output)
+        return changed
+
+    def try_substitution(self, net, value, new_sinks, changed_keys):
+        """The sinks that a base net fixes when it carries a new value, or None if it breaks any."""
+        driver = self.base.driver.get(net)
+        if not driver or not driver[0] or self.models[self.base.cells[driver[0]][0]].kind != "logic":
+            return None
+        if any(not name for name, _ in self.base.loads.get(net, [])):
+            return None
+        changed = self.propagate(net, value)
+        values = Overlay(self.base_values, changed)
+        reached = set()
+        for changed_net in changed:
+            for name, _ in self.base.loads.get(changed_net, []):
+                if name and self.models[self.base.cells[name][0]].kind in ("flop", "sequential"):
+                    reached.add(name)
+                elif not name:
+                    return None
+        fixed = set()
+        for name in reached:
+            master, pins = self.base.cells[name]
+            for key, signature in cell_sinks(name, master, pins, self.models[master], values).items():
+                if key not in new_sinks:
+                    continue
+                if signature != new_sinks[key]:
+                    return None
+                if key in changed_keys:
+                    fixed.add(key)
+        # One sink alone gains nothing over a copy of its cone and keeps the base's cells behind the net.
+        return (changed, fixed) if len(fixed) > 1 else None
+
+    def substitute(self, base_sinks, new_sinks):
+        """Finds base nets that, given the value of a new net, make whole groups of changed sinks right, so
+        that the patch feeds those nets instead of copying every cone behind the sinks."""
+        changed_keys = {key for key, signature in new_sinks.items()
+                        if key in base_sinks and base_sinks[key] != signature}
+        feeds = defaultdict(set)
+        for key in changed_keys:
+            seen = set()
+            for net in self.sink_nets(key):
+                for found in self.unmatched_cone(net, seen):
+                    feeds[found].add(key)
+        region = self.base_region(changed_keys)
+        ones = {net: self.base_values.get(net, 0).bit_count() for net in region}
+        for net in sorted(feeds, key=lambda net: (-len(feeds[net]), net)):
+            if feeds[net] <= self.fixed:
+                continue
+            target = self.new_values.get(net, 0)
+            target_ones = target.bit_count()
+            limit = min(target_ones, WIDTH - target_ones) // 4
+            candidates = []
+            for base_net, count in ones.items():
+                if abs(count - target_ones) > limit or base_net not in region:
+                    continue
+                difference = (self.base_values.get(base_net, 0) ^ target).bit_count()
+                if 0 < difference <= limit:
+                    driver = self.base.driver.get(base_net)
+                    position = self.base.order.get(driver[0], 0) if driver else 0
+                    candidates.append((difference, position, base_net))
+            for _, _, base_net in sorted(candidates)[:4]:
+                result = self.try_substitution(base_net, target, new_sinks, changed_keys)
+                if result is None:
+                    continue
+                changed, fixed = result
+                for changed_net in changed:
+                    old = self.base_values.get(changed_net)
+                    if changed_net in self.by_signature.get(old, []):
+                        self.by_signature[old].remove(changed_net)
+                    region.pop(changed_net, None)
+                    ones.pop(changed_net, None)
+                self.base_values.update(changed)
+                self.fixed |= fixed
+                self.substitutions.append((base_net, net, len(fixed)))
+                break
+
+    # new cells
+
+    def add_cell(self, name, master, pins):
+        self.cells[name] = (master, pins)
+        for net in pins.values():
+            if net not in self.base.driver and net not in self.base.loads:
+                self.nets.add(net)
+
+    def tie(self, value, point):
+        if value not in self.ties:
+            name = f"eco_tie_{len(self.ties)}"
+            net = f"eco_tie_{'high' if value else 'low'}"
+            self.add_cell(name, "sky130_fd_sc_hd__conb_1", {"HI" if value else "LO": net})
+            self.ties[value] = net
+        return self.ties[value]
+
+    def realize(self, net, point):
+        """A base or new net of the patched design that carries the new netlist's net."""
+        if net in self.realized:
+            return self.realized[net]
+        if net in ("1'b0", "1'b1"):
+            return self.tie(net == "1'b1", point)
+        signature = self.new_values.get(net, 0)
+        driver = self.new.driver.get(net)
+        if driver is None:
+            raise ValueError(f"new net {net} has no driver")
+        name, pin = driver
+        model = self.models[self.new.cells[name][0]] if name else None
+        # Only a tie cell makes a constant: a net that merely never toggled in the simulation is copied.
+        if model and model.kind == "logic" and not model.inputs:
+            result = self.tie(signature == MASK, point)
+            self.realized[net] = result
+            return result
+        found = self.equal_base(signature, point)
+        if found:
+            self.realized[net] = found
+            self.reused.add(net)
+            return found
+        if name == "":
+            raise ValueError(f"port {pin} has no equal net in the base")
+        master, pins = self.new.cells[name]
+        if model.kind == "flop" and name in self.new_registers:
+            result = self.register_output(name, pin)
+            self.realized[net] = result
+            return result
+        if model.kind != "logic":
+            raise ValueError(f"new net {net} comes from {name} ({master}) and has no equal in the base")
+        # A buffer of the new netlist adds nothing: the timing repair buffers where the layout needs it.
+        if model.identity:
+            result = self.realize(pins[model.inputs[0]], point)
+            self.realized[net] = result
+            return result
+        complement = None if rare(signature) else self.equal_base(MASK ^ signature, point)
+        inputs = [pins[input_pin] for input_pin in model.inputs if input_pin in pins]
+        ready = all(input_net in self.realized for input_net in inputs)
+        if complement and not ready:
+            inverter = f"eco_inv_{len(self.inverted)}"
+            result = f"eco_{net}" if not net.startswith("eco_") else net
+            self.add_cell(inverter, "sky130_fd_sc_hd__inv_1", {"A": complement, "Y": result})
+            self.inverted[inverter] = complement
+            self.reused.add(net)
+            self.realized[net] = result
+            return result
+        copy = f"eco_{name}"
+        copied = {}
+        for output_pin in model.outputs:
+            if output_pin in pins:
+                copied[output_pin] = f"eco_{pins[output_pin]}"
+                self.realized[pins[output_pin]] = copied[output_pin]
+        for input_pin in model.inputs:
+            if input_pin in pins:
+                copied[input_pin] = self.realize(pins[input_pin], point)
+        self.add_cell(copy, master, copied)
+        return self.realized[net]
+
+    def register_output(self, name, pin):
+        return f"eco_{self.new.cells[name][1][pin]}"
+
+    # registers
+
+    def scan_twin(self, master):
+        twin = re.sub(r"^sky130_fd_sc_hd__(e?df)", r"sky130_fd_sc_hd__s\1", master)
+        return twin if twin in self.models else None
+
+    @staticmethod
+    def family(master):
+        return re.sub(r"_\d+$", "", master)
+
+    def functional_pins(self, model):
+        return [pin for pin in model.inputs if pin not in model.clocks and pin not in ("SCD", "SCE")]
+
+    def rewire(self, name, pin, net):
+        """Points a base cell's pin at a new net."""
+        self.connections[(name, pin)] = net
+
+    def patch(self, base_sinks, new_sinks):
+        base, new = self.base, self.new
+        flops_new = {name for name, (master, _) in new.cells.items() if self.models[master].kind == "flop"}
+        flops_base = {name for name, (master, _) in base.cells.items() if self.models[master].kind == "flop"}
+        self.new_registers = sorted(flops_new - flops_base)
+        self.removed_registers = sorted(flops_base - flops_new)
+        self.changed_registers = []
+        others = [name for name, (master, _) in new.cells.items() if self.models[master].kind == "sequential"]
+        missing = [name for name in others if name not in base.cells]
+        if missing:
+            raise ValueError(f"the patch adds latches, clock gates or macros, which it cannot place: {missing[:3]}")
+
+        # new registers
+        for name in self.new_registers:
+            master, pins = new.cells[name]
+            skip = fnmatch.fnmatchcase(name, self.settings["scan_skip"])
+            twin = master if skip else self.scan_twin(master)
+            if twin is None:
+                raise ValueError(f"no scan twin for {master} ({name})")
+            copied = {}
+            for pin in self.models[master].outputs:
+                if pin in pins:
+                    copied[pin] = self.register_output(name, pin)
+                    self.realized[pins[pin]] = copied[pin]
+            self.cells[name] = (twin, copied)
+            self.nets.update(copied.values())
+        for name in self.new_registers:
+            master, pins = new.cells[name]
+            model = self.models[master]
+            for pin in self.functional_pins(model):
+                if pin in pins:
+                    self.cells[name][1][pin] = self.realize(pins[pin], None)
+
+        # substituted nets feed all loads of the base net that they replace
+        for base_net, net, _ in self.substitutions:
+            loads = self.base.loads.get(base_net, [])
+            points = [self.positions[name] for name, _ in loads if name in self.positions]
+            result = self.realize(net, median(points) if points else None)
+            for name, pin in loads:
+                self.rewire(name, pin, result)
+
+        # changed registers
+        for name in sorted(flops_new & flops_base):
+            keys = [("next", name), ("clear", name), ("preset", name)]
+            if all(base_sinks[key] == new_sinks[key] or key in self.fixed for key in keys):
+                continue
+            self.changed_registers.append(name)
+            new_master, new_pins = new.cells[name]
+            base_master, base_pins = base.cells[name]
+            point = self.positions.get(name)
+            wanted = self.scan_twin(new_master) or new_master
+            if self.family(base_master) not in (self.family(wanted), self.family(new_master)):
+                self.replaced[name] = wanted
+                base_pins = {}
+            for pin in self.functional_pins(self.models[new_master]):
+                net = new_pins.get(pin)
+                if net is None:
+                    continue
+                if pin in base_pins and self.base_values.get(base_pins[pin]) == self.new_values.get(net):
+                    continue
+                self.rewire(name, pin, self.realize(net, point))
+
+        # latches, clock gates and macros
+        for key, signature in new_sinks.items():
+            if key[0] != "pin" or base_sinks.get(key) == signature or key in self.fixed:
+                continue
+            _, name, pin = key
+            self.rewire(name, pin, self.realize(new.cells[name][1][pin], self.positions.get(name)))
+
+        # outputs, through the base's output buffer
+        for key, signature in new_sinks.items():
+            if key[0] != "port" or base_sinks.get(key) == signature or key in self.fixed:
+                continue
+            port = key[1]
+            driver = base.driver.get(port)
+            if not driver or not driver[0] or not self.models[base.cells[driver[0]][0]].identity:
+                raise ValueError(f"output {port} changes and has no buffer in the base to take the new value")
+            buffer_name = driver[0]
+            buffer_model = self.models[base.cells[buffer_name][0]]
+            point = self.port_positions.get(port)
+            self.rewire(buffer_name, buffer_model.inputs[0], self.realize(port, point))
+
+        # removed registers leave the scan chain to their scan data source
+        for name in self.removed_registers:
+            self.deleted.add(name)
+            master, pins = base.cells[name]
+            if "SCD" not in pins:
+                continue
+            for output_pin in self.models[master].outputs:
+                for load, load_pin in self.scan_loads(pins.get(output_pin)):
+                    self.rewire(load, load_pin, pins["SCD"])
+
+    def scan_loads(self, net):
+        """The scan inputs that a flop's output feeds, directly or through buffers that serve scan alone."""
+        found = []
+        for name, pin in self.base.loads.get(net, []):
+            if not name:
+                raise ValueError(f"a removed register drives port {pin}, which the patch cannot rewire")
+            master, pins = self.base.cells[name]
+            model = self.models[master]
+            if pin == "SCD":
+                found.append((name, pin))
+            elif model.identity:
+                loads = self.base.loads.get(pins.get(next(iter(model.outputs))), [])
+                if loads and all(load_pin == "SCD" or (not load and load_pin.startswith("scan_out"))
+                                 for load, load_pin in loads):
+                    found.append((name, pin))
+        return found
+
+    # placement of the new cells
+
+    def anchor(self, net):
+        """Where a base net starts, unless it spans more than 400 um (a reset or an enable tree), which says
+        little about where a new load of it should go."""
+        points = self.net_points(net)
+        if not points:
+            return None
+        spread = max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+        return points[0] if spread <= 400 else None
+
+    def estimate_places(self):
+        """Each new gate beside the cells that drive it, taken from the base outwards, so that a patch
+        stays with the logic that it reads and its long wires, if any, are its outputs, which the timing
+        repair buffers. A new register goes beside the logic that computes its next state, since the
+        path into a field that the host writes is a crossing with a bound of its own, and what only new
+        registers drive comes last. A base cell counts three times, so that a gate that reads both the base
+        and a new register stays with the base logic."""
+        driver_of = {}
+        for name, (master, pins) in self.cells.items():
+            for pin in self.models[master].outputs:
+                if pin in pins:
+                    driver_of[pins[pin]] = name
+        registers = set(self.new_registers)
+        self.place = {}
+
+        # Gates that read new registers alone (an inverter of a new field, say) follow the registers, and
+        # the others do not wait for them or count them.
+        anchored = set()
+        grown = True
+        while grown:
+            grown = False
+            for name, (master, pins) in self.cells.items():
+                if name in anchored or name in registers:
+                    continue
+                nets = [pins[pin] for pin in self.models[master].inputs if pin in pins]
+                if any(self.is_base(net) or driver_of.get(net) in anchored for net in nets):
+                    anchored.add(name)
+                    grown = True
+        late = set(self.cells) - anchored
+
+        def inputs(name):
+            master, pins = self.cells[name]
+            model = self.models[master]
+            points = []
+            waiting = False
+            for pin in model.inputs:
+                net = pins.get(pin)
+                if net is None or self.is_reset(model, pin) or pin in model.clocks:
+                    continue
+                if self.is_base(net):
+                    point = self.anchor(net)
+                    if point:
+                        points += [point] * 3
+                elif net in driver_of:
+                    other = driver_of[net]
+                    if other in late and name not in late:
+                        continue
+                    if other in self.place:
+                        points.append(self.place[other])
+                    elif other not in registers:
+                        waiting = True
+            return points, waiting
+
+        pending = [name for name in self.cells if name not in late]
+        while pending or registers:
+            wave = {}
+            for name in pending:
+                points, waiting = inputs(name)
+                if points and not waiting:
+                    wave[name] = median(points)
+            if not wave and registers:
+                for name in registers:
+                    points, _ = inputs(name)
+                    if points:
+                        wave[name] = median(points)
+                registers = {name for name in registers if name not in wave}
+                pending += [name for name in late - set(self.new_registers) if name not in pending]
+            if not wave:
+                for name in pending + sorted(registers):
+                    points, _ = inputs(name)
+                    outputs = [self.positions[base_name] for (base_name, _), net in self.connections.items()
+                               if net in self.cells[name][1].values() and base_name in self.positions]
+                    known = points + outputs or list(self.place.values()) or list(self.positions.values())[:1]
+                    wave[name] = median(known)
+                registers = set()
+            self.place.update(wave)
+            pending = [name for name in pending if name not in wave]
+
+    @staticmethod
+    def is_reset(model, pin):
+        return model.kind == "flop" and (repr(pin) in model.clear or repr(pin) in model.preset)
+
+    def refine_choices(self):
+        """Takes, for each reused net, the equal base net that passes nearest the cell that reads it."""
+        changed = 0
+        for name, (master, pins) in self.cells.items():
+            for pin in self.models[master].inputs:
+                net = pins.get(pin)
+                if net is None or not (net in self.base.driver or net in self.base.loads):
+                    continue
+                best = self.nearest(self.by_signature.get(self.base_values.get(net), []), self.place[name])
+                if best is None:
+                    raise ValueError(f"{name} pin {pin}: every base net equal to {net} is rewired")
+                if best != net:
+                    pins[pin] = best
+                    changed += 1
+        for (name, pin), net in list(self.connections.items()):
+            if self.is_base(net) and pin != "SCD":
+                best = self.nearest(self.by_signature.get(self.base_values.get(net), []), self.positions.get(name))
+                if best is None:
+                    raise ValueError(f"{name} pin {pin}: every base net equal to {net} is rewired")
+                if best != net:
+                    self.connections[(name, pin)] = best
+                    changed += 1
+        return changed
+
+    # clocks and scan of the new registers
+
+    def clock_root(self, netlist, net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = netlist.driver.get(net)
+            if not driver or not driver[0]:
+                return net
+            master, pins = netlist.cells[driver[0]]
+            model = self.models[master]
+            inputs = [pin for pin in model.inputs if pin in pins and (pin in model.clocks or model.kind == "logic")]
+            if not inputs:
+                return net
+            net = pins[inputs[0]]
+        return net
+
+    def hook_registers(self):
+        """Clock leaf, scan enable and scan data of each new register, from the nearest register of its clock."""
+        peers = defaultdict(list)
+        for name, (master, pins) in self.new.cells.items():
+            model = self.models[master]
+            if model.kind == "flop" and name in self.base.cells:
+                clock_pin = next(iter(model.clocks))
+                peers[pins.get(clock_pin)].append(name)
+        groups = defaultdict(list)
+        for name in self.new_registers:
+            master, pins = self.new.cells[name]
+            model = self.models[master]
+            clock_pin = next(iter(model.clocks))
+            scan = "SCE" in self.models[self.cells[name][0]].inputs
+            candidates = [peer for peer in peers.get(pins.get(clock_pin), [])
+                          if peer in self.positions and (not scan or "SCE" in self.base.cells[peer][1])]
+            if not candidates:
+                raise ValueError(f"no register of the base shares the clock of {name}")
+            peer = min(candidates, key=lambda other: distance(self.positions[other], self.place[name]))
+            peer_pins = self.base.cells[peer][1]
+            base_clock_pin = next(iter(self.models[self.base.cells[peer][0]].clocks))
+            self.cells[name][1][clock_pin] = peer_pins[base_clock_pin]
+            if "SCE" in self.models[self.cells[name][0]].inputs:
+                self.cells[name][1]["SCE"] = peer_pins["SCE"]
+                groups[self.clock_root(self.base, peer_pins[base_clock_pin])].append(name)
+        for root, names in groups.items():
+            self.stitch(root, names)
+
+    def stitch(self, root, names):
+        """Puts a group of new scan flops into one chain, just before the chain flop nearest to them."""
+        pattern = self.settings.get("scan_near")
+        centre = (sum(self.place[name][0] for name in names) / len(names),
+                  sum(self.place[name][1] for name in names) / len(names))
+        chain_flops = []
+        for name, (master, pins) in self.base.cells.items():
+            if "SCD" not in pins or name in self.deleted or name not in self.positions:
+                continue
+            if pattern and not fnmatch.fnmatchcase(name, pattern):
+                continue
+            model = self.models[master]
+            if self.clock_root(self.base, pins[next(iter(model.clocks))]) == root:
+                chain_flops.append(name)
+        if not chain_flops:
+            raise ValueError(f"no scan flop of the base on {root} to stitch the new registers to")
+        anchor = min(chain_flops, key=lambda name: distance(self.positions[name], centre))
+        source = self.connections.get((anchor, "SCD"), self.base.cells[anchor][1]["SCD"])
+        driver = self.base.driver.get(source)
+        point = self.positions.get(driver[0], centre) if driver and driver[0] else centre
+        order = []
+        left = list(names)
+        while left:
+            following = min(left, key=lambda name: distance(self.place[name], point))
+            left.remove(following)
+            order.append(following)
+            point = self.place[following]
+        for name in order:
+            self.cells[name][1]["SCD"] = source
+            if "Q" not in self.cells[name][1]:
+                self.cells[name][1]["Q"] = f"eco_{name}_scan"
+                self.nets.add(self.cells[name][1]["Q"])
+            source = self.cells[name][1]["Q"]
+        self.rewire(anchor, "SCD", source)
+        self.stitches.append((root, anchor, order))
+
+    # dead base logic
+
+    def sweep(self):
+        base = self.base
+        taken = defaultdict(int)
+        for (name, pin), net in self.connections.items():
+            old = base.cells[name][1].get(pin)
+            if old is not None:
+                taken[old] += 1
+        for name in self.replaced:
+            master, pins = base.cells[name]
+            kept = set(self.models[self.replaced[name]].inputs)
+            for pin, net in pins.items():
+                if pin not in kept and pin in self.models[master].inputs:
+                    taken[net] += 1
+        added = defaultdict(int)
+        for _, pins in self.cells.values():
+            for net in pins.values():
+                added[net] += 1
+        for net in self.connections.values():
+            added[net] += 1
+
+        def live(net):
+            loads = 0
+            for name, pin in base.loads.get(net, []):
+                if name == "":
+                    return True
+                if name in self.deleted or self.models[base.cells[name][0]].kind == "physical":
+                    continue
+                loads += 1
+            return loads - taken[net] + added[net] > 0
+
+        pending = [base.cells[name][1].get(pin) for name, pin in self.connections if name in base.cells]
+        pending += [net for name in self.deleted for net in base.cells[name][1].values()]
+        pending += [net for name in self.replaced for net in base.cells[name][1].values()]
+        while pending:
+            net = pending.pop()
+            if net is None or live(net):
+                continue
+            driver = base.driver.get(net)
+            if driver and driver[0] and driver[0] not in self.deleted:
+                name = driver[0]
+                master, pins = base.cells[name]
+                model = self.models[master]
+                if model.kind == "logic" and not any(live(pins[pin]) for pin in model.outputs if pin in pins):
+                    self.deleted.add(name)
+                    pending += [pins[pin] for pin in model.inputs if pin in pins]
+            for name, pin in base.loads.get(net, []):
+                if name and self.models[base.cells[name][0]].kind == "physical" and (not driver or driver[0] in self.deleted):
+                    self.deleted.add(name)
+
+    def verify(self, new_sinks, held, dropped):
+        """Simulates the base with the edits applied and compares what its logic feeds with the new netlist."""
+        patched = Netlist()
+        patched.path = "the patched base"
+        patched.inputs = self.base.inputs
+        patched.outputs = self.base.outputs
+        patched.cells = {name: (master, dict(pins)) for name, (master, pins) in self.base.cells.items()
+                         if name not in self.deleted}
+        for name, master in self.replaced.items():
+            kept = set(self.models[master].inputs) | set(self.models[master].outputs)
+            old_master, pins = patched.cells[name]
+            old_model = self.models[old_master]
+            patched.cells[name] = (master, {pin: net for pin, net in pins.items()
+                                            if pin in kept and pin not in self.functional_pins(old_model)})
+        for name, (master, pins) in self.cells.items():
+            patched.cells[name] = (master, dict(pins))
+        for (name, pin), net in self.connections.items():
+            patched.cells[name][1][pin] = net
+        patched.connect(self.models)
+        values = simulate(patched, self.models, held)
+        result = sinks(patched, self.models, values, dropped)
+        differing = sorted(str(key) for key, signature in new_sinks.items() if result.get(key) != signature)
+        if differing:
+            raise ValueError(f"the patched base differs from the new netlist at {len(differing)} points, "
+                             f"among them {', '.join(differing[:3])}")
+        return len(new_sinks)
+
+    # output
+
+    def write(self, path):
+        with open(path, "w") as out:
+            out.write("# edits of the functional ECO, written by scripts/eco_patch.py\n")
+            for net in sorted(self.nets):
+                out.write(f"net {net}\n")
+            for name, (master, pins) in sorted(self.cells.items()):
+                x, y = self.place[name]
+                out.write(f"cell {name} {master} {x:.3f} {y:.3f}\n")
+            for name, master in sorted(self.replaced.items()):
+                out.write(f"replace {name} {master}\n")
+            for name, (master, pins) in sorted(self.cells.items()):
+                for pin, net in sorted(pins.items()):
+                    out.write(f"connect {name} {pin} {net}\n")
+            for (name, pin), net in sorted(self.connections.items()):
+                out.write(f"connect {name} {pin} {net}\n")
+            for name in sorted(self.deleted):
+                out.write(f"delete {name}\n")
+
+
+def main():
+    sys.setrecursionlimit(100000)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="netlist of the routed base design")
+    parser.add_argument("--base-def", required=True, help="DEF of the routed base design, for cell positions")
+    parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--settings", required=True, help="the flow's settings, for scan_skip_pattern")
+    parser.add_argument("--held", nargs="*", default=[], help="inputs held constant, as NAME=0 or NAME=1")
+    parser.add_argument("--dropped", nargs="*", default=[], help="outputs left out of the comparison")
+    parser.add_argument("--scan-near", default="", help="stitch new flops next to flops of this name pattern")
+    parser.add_argument("--edits", required=True, help="edit list to write")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    skip = settings.get("scan_skip_pattern", "")
+    settings = {"scan_skip": skip[0] if isinstance(skip, list) else skip, "scan_near": args.scan_near}
+    held = {}
+    for pair in args.held:
+        name, value = pair.split("=")
+        held[name] = int(value)
+
+    try:
+        base = Netlist(args.base)
+        new = Netlist(args.new)
+        masters = {master for netlist in (base, new) for master, _ in netlist.cells.values()}
+        masters |= {"sky130_fd_sc_hd__inv_1", "sky130_fd_sc_hd__conb_1"}
+        masters |= {master.replace("sky130_fd_sc_hd__", "sky130_fd_sc_hd__s", 1) for master in masters
+                    if re.match(r"sky130_fd_sc_hd__e?df", master)}
+        # Fill and tap cells have no Liberty model and no signal pins.
+        physical = {master for netlist in (base, new) for master, pins in netlist.cells.values() if not pins}
+        models = read_liberty(args.liberty, masters, physical)
+        base.connect(models)
+        new.connect(models)
+        print(f"eco patch: base {len(base.cells)} cells, new {len(new.cells)} cells")
+        base_values = simulate(base, models, held)
+        new_values = simulate(new, models, held)
+        base_sinks = sinks(base, models, base_values, args.dropped)
+        new_sinks = sinks(new, models, new_values, args.dropped)
+        positions, ports = read_positions(args.base_def)
+        patch = Patch(base, new, models, base_values, new_values, positions, ports, settings)
+        patch.substitute(base_sinks, new_sinks)
+        patch.patch(base_sinks, new_sinks)
+        patch.estimate_places()
+        for _ in range(3):
+            if not patch.refine_choices():
+                break
+            patch.estimate_places()
+        patch.hook_registers()
+        patch.sweep()
+        checked = patch.verify(new_sinks, held, args.dropped)
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"eco patch: fail: {error}")
+
+    patch.write(args.edits)
+    logic = [name for name in patch.cells if name not in patch.new_registers]
+    print(f"eco patch: {len(patch.new_registers)} new registers: {' '.join(patch.new_registers)}")
+    print(f"eco patch: {len(patch.changed_registers)} registers with a new next state: "
+          f"{' '.join(patch.changed_registers)}")
+    print(f"eco patch: {len(patch.removed_registers)} registers removed: {' '.join(patch.removed_registers)}")
+    print(f"eco patch: {len(logic)} gates copied ({len(patch.inverted)} inverters for complements), "
+          f"{len(patch.reused)} nets of the new netlist taken from the base")
+    for base_net, net, count in patch.substitutions:
+        print(f"eco patch: base net {base_net} takes the new value of {net}, which puts {count} sinks right")
+    print(f"eco patch: {len(patch.replaced)} registers replaced, {len(patch.connections)} base pins rewired, "
+          f"{len(patch.deleted)} base cells deleted")
+    for root, anchor, order in patch.stitches:
+        print(f"eco patch: scan: {len(order)} flops on {root} go in before {anchor}")
+    print(f"eco patch: the patched base equals the new netlist at all {checked} register, macro and output "
+          f"inputs in simulation")
+    print(f"eco patch: {len(patch.cells)} cells to add, edits in {args.edits}")
+
+
+if __name__ == "__main__":
+    main()
