@@ -287,25 +287,28 @@ ci: floorplan-check-bad utilization-bad model-check
 
 # the whole sign-off from this checkout, then the project's own checks on the same layout; a failure of
 # the command is reported after the own checks have run
-# Both revisions from this checkout: the base layout, the change order on it, the sign-off command on each
-# side by side, then the project's own checks and the hand-off views of both. A failure is reported once
-# all have run. The ECO revision records its figures, which have no earlier run to match, when
+# Both revisions from this checkout: the base layout, the change order on it, the sign-off command on
+# each, the project's own checks and the hand-off views of both. The two sign-off runs go one after the
+# other, since two of them side by side ran out of memory; the base revision's own
+# checks and the views run beside the change order's sign-off. A failure is reported once all have
+# run. The ECO revision records its figures, which have no earlier run to match, when
 # SIGNOFF_ECO_RECORD=--record is given.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_ECO_RECORD ?=
 signoff: gds
-	$(MAKE) eco-final
+	$(MAKE) eco-change eco-final
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff.log; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_RECORD) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
 	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim lane-checks || status=1; \
-	$(MAKE) eco-equivalence eco-scan-sim eco-counts || status=1; \
+	$(MAKE) eco-equivalence eco-scan-sim || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=$(abspath $(ECO_LAYOUT))/11_eco_change.odb \
 		HANDOFF_GDS=$(abspath $(ECO_FINAL)).gds || status=1; \
+	wait $$eco || status=1; \
+	cat $(ECO_BUILD)/signoff.log; \
+	$(MAKE) eco-counts || status=1; \
 	exit $$status
 
 # the reference model's self-test, which also replays every generated case
