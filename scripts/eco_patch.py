@@ -11,6 +11,9 @@ from collections import defaultdict
 
 from check_floorplan import read_settings
 
+# new registers that one clock leaf may take
+LEAF_SHARE = 2
+
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 # The vectors come in segments, and in each one every source has its own chance of a one (in eighths),
@@ -1144,6 +1147,9 @@ class Patch:
                 clock_pin = next(iter(model.clocks))
                 peers[pins.get(clock_pin)].append(name)
         groups = defaultdict(list)
+        # Each leaf takes at most LEAF_SHARE new registers: six on one leaf raised the slew at its
+        # clock pins to 176 ps at tt, over the 150 ps limit.
+        taken = defaultdict(int)
         for name in self.new_registers:
             master, pins = self.new.cells[name]
             model = self.models[master]
@@ -1153,10 +1159,13 @@ class Patch:
                           if peer in self.positions and (not scan or "SCE" in self.base.cells[peer][1])]
             if not candidates:
                 raise ValueError(f"no register of the base shares the clock of {name}")
-            peer = min(candidates, key=lambda other: distance(self.positions[other], self.place[name]))
+            candidates.sort(key=lambda other: distance(self.positions[other], self.place[name]))
+            leaf_of = lambda other: self.base.cells[other][1][next(iter(self.models[self.base.cells[other][0]].clocks))]
+            peer = next((other for other in candidates if taken[leaf_of(other)] < LEAF_SHARE), candidates[0])
             peer_pins = self.base.cells[peer][1]
             base_clock_pin = next(iter(self.models[self.base.cells[peer][0]].clocks))
             self.cells[name][1][clock_pin] = peer_pins[base_clock_pin]
+            taken[peer_pins[base_clock_pin]] += 1
             if "SCE" in self.models[self.cells[name][0]].inputs:
                 self.cells[name][1]["SCE"] = peer_pins["SCE"]
                 groups[self.clock_root(self.base, peer_pins[base_clock_pin])].append(name)
