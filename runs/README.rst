@@ -147,11 +147,56 @@ deck's.
      - 112,110
      - 1.29
      - 59.5%
+   * - 013 (clean checkout)
+     - 6b3ba30
+     - whole sign-off, 28 checks pass, record fails (old figures)
+     - +0.011
+     - 0.000
+     - +0.101
+     - 0
+     - router 0, deck 0
+     - 112,110
+     - 1.29
+     - 59.5%
+   * - 014 (change order trials)
+     - 8ee6326 (trial 3b)
+     - ECO stage on the routed base
+     - -0.007 (flow extraction, base path)
+     - not measured
+     - +0.111 (flow extraction)
+     - 0
+     - router markers not counted
+     - 112,110 + 319 added
+     - not measured
+     - not measured
+   * - 015 (release 1.0)
+     - 6d1a6be
+     - both revisions to GDS and whole sign-off; base PASS, ECO fails clock slew
+     - +0.011 (both)
+     - 0.000
+     - +0.101 (both)
+     - 0
+     - deck 0 (both)
+     - 112,110; ECO 112,398
+     - 1.29
+     - 59.5%; ECO 59.6%
+   * - 016 (ECO clock leaves)
+     - e1b6d87
+     - ECO stage and the clocks, frozen, slack and electrical checks
+     - +0.011
+     - 0.000
+     - +0.101
+     - 0
+     - not run
+     - 112,398
+     - 1.29
+     - 59.6%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
 ``005_two_path_sequencer.rst``, ``006_first_route.rst``,
 ``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
-``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``. ``signoff.csv``
-is written by ``signoff run --record`` (run 010) and holds the figures that
+``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
+``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``. ``signoff.csv``
+is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 015) and holds the figures that
 later sign-off runs are compared with.
