@@ -146,7 +146,7 @@ the block is synchronized.
      - notch, west edge
 
 Each clock has its own tree inside the block, from its pin. The clock report
-of run 010 (``make clock-report``, on the sign-off's parasitics) gives the
+of run 015 (``make clock-report``, on the sign-off's parasitics) gives the
 latest arrival at a register or SRAM clock pin as the insertion delay, and
 the spread of the register arrivals as the skew. Both modes give the same
 figures.
@@ -159,24 +159,24 @@ figures.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``eng_clk``
-     - 5.396 / 0.597
-     - 2.987 / 0.372
-     - 1.946 / 0.224
+     - 4.833 / 0.563
+     - 2.681 / 0.300
+     - 1.737 / 0.167
    * - ``hclk``
-     - 0.991 / 0.009
-     - 0.566 / 0.007
-     - 0.381 / 0.005
+     - 1.121 / 0.016
+     - 0.633 / 0.015
+     - 0.428 / 0.013
    * - ``mdm_clk``
-     - 2.479 / 0.073
-     - 1.362 / 0.036
-     - 0.870 / 0.023
+     - 2.496 / 0.114
+     - 1.394 / 0.078
+     - 0.911 / 0.057
 
 The chip's clock tree must balance the block's insertion delay. Each clock
 pin of the block must see the edge earlier than the chip's own registers of
 that clock by the block's mean arrival at its registers (the next table), so
 that the block's registers and the chip's see one edge. If the chip's tree
 treats the block's clock pin as one more sink, the block's engine registers
-lag the chip's by about 5 ns at ss, which is half an engine period. The
+lag the chip's by about 4.5 ns at ss, which is nearly half an engine period. The
 Liberty models give the delay of each tree as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a tree
 builder can take as the pin's insertion delay.
@@ -232,7 +232,7 @@ with its late arrival for the setup checks and its early arrival for hold.
 The plain SDC writes each budget as a number from the edge at the clock pin
 instead, with the mean late or early arrival added (inputs) or taken off
 (outputs). The means below were measured by ``make handoff`` on the routed
-database of run 010 with the views' own extraction and the 5% derates.
+database of run 015 with the views' own extraction and the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -242,24 +242,25 @@ database of run 010 with the views' own extraction and the 5% derates.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``eng_clk``
-     - 4.554 / 5.033
-     - 2.496 / 2.758
-     - 1.643 / 1.816
+     - 4.082 / 4.511
+     - 2.244 / 2.480
+     - 1.472 / 1.627
    * - ``hclk``
-     - 0.878 / 0.971
-     - 0.497 / 0.549
-     - 0.335 / 0.370
+     - 0.997 / 1.102
+     - 0.558 / 0.617
+     - 0.376 / 0.416
    * - ``mdm_clk``
-     - 2.168 / 2.396
-     - 1.178 / 1.302
-     - 0.755 / 0.835
+     - 2.201 / 2.433
+     - 1.216 / 1.344
+     - 0.793 / 0.876
 
-For example, ``tone_data`` at ss has ``set_input_delay -max 13.396`` and
-``-min 2.168`` against ``mdm_clk``. Timed with the plain SDC and the
-project's driving cells, every input path has the sign-off's slack to 1 ps.
-The output paths come out 0.02 to 0.11 ns worse, because the sign-off also
-credited the clock path that the launching register shares with its
-reference register.
+For example, ``tone_data`` at ss has ``set_input_delay -max 13.433`` and
+``-min 2.201`` against ``mdm_clk`` (run 015). On the database of run 010,
+timed with the plain SDC and the project's driving cells, every input path
+had the sign-off's slack to 1 ps, and the output paths came out 0.02 to
+0.11 ns worse, because the sign-off also credited the clock path that the
+launching register shares with its reference register. That comparison was
+not repeated on run 015.
 
 The reset ports have no budget. Each is asynchronous, bounded to 10 ns into
 the block's synchronizers and interface resets, with no hold check.
@@ -311,13 +312,13 @@ lockup latch. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it.
 
    * - chains
      - clock
-     - flops per chain (run 010)
+     - flops per chain (run 015)
    * - 0 to 5
      - ``eng_clk``
-     - 3,111 or 3,112
+     - 3,114 each (chain 0 holds 3,125 in the change-order revision)
    * - 6
      - ``hclk``
-     - 100
+     - 103
    * - 7
      - ``mdm_clk``
      - 656
@@ -334,9 +335,8 @@ functional mode, in which both pins are constants and have no arcs.
 Power
 -----
 
-On the testbench's sustained workload at tt_025C_1v80 the block takes
-270.9 mW, of which 119.5 mW are in the SRAMs (the sign-off's power check,
-run 010). The figure is an estimate, because the SRAMs' share rests on their
+On the testbench's sustained workload at tt_025C_1v80 the base revision
+takes 266.9 mW (the sign-off's power check, run 015). The figure is an estimate, because the SRAMs' share rests on their
 typical-only Liberty.
 
 
@@ -357,9 +357,10 @@ inside the block, so no port arc depends on them. The reset ports get setup
 arcs to their synchronizers' clocks, which the chip should time as the SDC
 does (10 ns, no hold check).
 
-The views' extraction is the flow's own. On run 010's database it reads the
-worst setup slack at ss as +0.070 ns, where the sign-off's extraction reads
-+0.276 ns, so the models' slow-corner arcs are slightly pessimistic.
+The views' extraction is the flow's own. On run 015's base database it reads
+the worst setup slack at ss as -0.007 ns (a lane's multiplier path), where
+the sign-off's extraction reads +0.161 ns on that path, so the models'
+slow-corner arcs are slightly pessimistic.
 
 
 Revisions
@@ -372,20 +373,31 @@ Revisions
      - database
      - what differs
    * - ``foreshore_pbr``
-     - the routed database of the last full run (``build/flow/layout``)
+     - the routed database of the flow (``build/flow/layout/10_eco.odb``)
      - the base design
    * - ``foreshore_pbr_eco``
-     - a layout ECO on the base database (``build/eco/``)
-     - the amplitude check gains a rule with a 3-bit ratio field in
-       ``AMP`` (bits 6:4), and an 8-bit reject count appears in ``STATUS``
-       (bits 23:16)
+     - a layout ECO on that database (``build/eco/layout/11_eco_change.odb``)
+     - the amplitude check gains the history-ratio rule, with a 3-bit code
+       in ``AMP`` (bits 6:4, write 1 to bit 7 to clear the count) and an
+       8-bit reject count in ``STATUS`` (bits 23:16), and REJECT words carry
+       the history reason in bit 29
 
-Both revisions have the same ports, pins, footprint, supply straps and
-clock trees, and both keep the cell name ``foreshore_pbr``. At the ports the
-change order differs only in which tones are rejected. Its registers are the
-fields above, which read as 0 in the base revision. The rule is not yet specified in this
-repository, and the change-order revision is not built yet. The chip selects a revision by the views that it
-reads (the revision's GDS, LEF, Liberty and netlist), with no change to its
-own netlist or floorplan. The views of the change-order revision are made
-with ``make handoff HANDOFF_NAME=foreshore_pbr_eco`` and its database and
-GDS, once the ECO database exists.
+Both revisions have the same ports, pins, footprint, supply straps, macros
+and clock trees, and both keep the cell name ``foreshore_pbr``. At the ports
+the change order differs only in which tones are rejected and in the reason
+bits of the REJECT words. In the base revision the new fields read 0 and
+ignore writes, so software tells the revisions apart by writing a code to
+``AMP`` bits 6:4 and reading it back. The ECO revision has 11 more flops, all
+on existing ``eng_clk`` leaves, and they lengthen one engine scan chain by 11
+(chain 0, 3,125 flops, run 015). The ECO's timing, power and clock figures are within a few
+picoseconds and milliwatts of the base's (run 015), so the port budgets and
+insertion delays above hold for both. The one exception was the clock slew
+at the leaf that took six new flops, which the ECO script now avoids (run
+016).
+
+The chip selects a revision by the views that it reads, with no change to
+its own netlist or floorplan. ``make signoff`` builds both, and the views of
+the change-order revision are written by::
+
+    make handoff HANDOFF_NAME=foreshore_pbr_eco \
+        HANDOFF_DB=build/eco/layout/11_eco_change.odb HANDOFF_GDS=build/eco/layout/final.gds
