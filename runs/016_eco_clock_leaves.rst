@@ -20,7 +20,19 @@ The sign-off command then ran the checks that the change can move:
    ERROR goals        1 of 4 items passed, 0 s
 
 Goals cannot judge the throughput and die figures without the bench and size
-checks, which this run left out, and cells added (319) fails as listed. Not
-run on this layout: DRC, LVS, gatesim, equiv, rtl, routing, antenna, IR
-drop and the rest of the sign-off, so the change-order revision is not
-signed off at e1b6d87.
+checks, which this run left out, and cells added (319) fails as listed.
+
+A second run took the checks that the layout can move, DRC aside:
+
+.. code-block:: text
+
+   PASS  antenna, grid, equiv, placement, parasitics, corners, macros,
+         gatesim (24 of 24), exceptions, constrained, sdc, power, routing,
+         ir (2 of 2), lvs (12 of 12), rtl (7 of 7)
+   SIGNOFF PARTIAL foreshore_pbr_eco (not signed off): 16 passed
+
+Not run on this layout: DRC, and the checks of the RTL and bench (design,
+bench, coverage, mutants, size, structure, crossings), which run 015 passed
+on the same patched RTL. The change moves only the clock pins of 11 flops
+between leaves of one clock, but without DRC the change-order revision is
+not signed off at e1b6d87.

@@ -182,7 +182,7 @@ deck's.
      - 59.5%; ECO 59.6%
    * - 016 (ECO clock leaves)
      - e1b6d87
-     - ECO stage and the clocks, frozen, slack and electrical checks
+     - ECO stage and every layout check but DRC
      - +0.011
      - 0.000
      - +0.101
