@@ -204,28 +204,11 @@ set replaced 0
 foreach edit $edits {
     lassign $edit kind name master
     if {$kind ne "replace"} continue
-    set inst [inst_of $name]
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    set nets {}
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [[$term getMTerm] getSigType] ni {POWER GROUND}} {
-            dict set nets [[$term getMTerm] getName] $net
-            touch $net
-        }
-    }
-    odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
+    lassign [remake_instance [inst_of $name] [$db findMaster $master] 1] inst nets
     dict for {pin net} $nets {
-        set term [$inst findITerm $pin]
-        if {$term ne "NULL"} {
-            $term connect $net
-        }
+        touch $net
     }
+    $inst setPlacementStatus PLACED
     lappend added $inst
     incr replaced
 }

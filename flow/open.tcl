@@ -55,3 +55,33 @@ proc fill_rows {} {
     filler_placement $filler_cells
     global_connect
 }
+
+# A cell that takes another master with other pins is made anew under its name, place and orientation,
+# and its signal nets go back onto the same pins. A pin that the new master lacks is an error unless
+# skip_missing is set. Returns the new instance and the nets by pin.
+proc remake_instance {inst master {skip_missing 0}} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [[$term getMTerm] getSigType] ni {POWER GROUND}} {
+            dict set nets [[$term getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    dict for {pin net} $nets {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL"} {
+            $term connect $net
+        } elseif {!$skip_missing} {
+            error "$name: [$master getName] has no pin $pin"
+        }
+    }
+    return [list $inst $nets]
+}

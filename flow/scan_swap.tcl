@@ -23,23 +23,7 @@ foreach inst [$block getInsts] {
     if {$twin eq "NULL"} {
         error "no scan twin for $master ([$inst getName])"
     }
-    set name [$inst getName]
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    set nets {}
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [[$term getMTerm] getSigType] ni {POWER GROUND}} {
-            dict set nets [[$term getMTerm] getName] $net
-        }
-    }
-    odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block $twin $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    dict for {pin net} $nets {
-        [$inst findITerm $pin] connect $net
-    }
+    lassign [remake_instance $inst $twin] inst nets
     # Until the chains are stitched each flop holds its own value in shift.
     [$inst findITerm SCE] connect $scan_enable
     [$inst findITerm SCD] connect [dict get $nets Q]
