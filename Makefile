@@ -35,7 +35,7 @@ include eco/eco.mk
 .PHONY: model-check readme-picture all synthesis floorplan power-grid scan-swap global-place scan-stitch place routability \
 	clock-tree global-route route eco final gds layout-picture \
 	picture power-sources early floorplan-check floorplan-check-bad utilization utilization-bad clock-report \
-	clock-report-bad ci signoff clean-flow lane-checks
+	clock-report-bad ci signoff clean-flow lane-checks rq-guard-proof rq-guard-proof-bad
 
 all: gds picture floorplan-check
 
@@ -281,7 +281,7 @@ ci: floorplan-check-bad utilization-bad model-check
 	$(MAKE) clock-report PARASITICS=$(CI_SIGNOFF)/layout/parasitics
 	$(MAKE) clock-report-bad
 	$(MAKE) equivalence equivalence-bad
-	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad lane-checks
+	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad lane-checks rq-guard-proof rq-guard-proof-bad
 	$(MAKE) eco-bench eco-model-check
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-scan-sim
 
@@ -301,7 +301,7 @@ signoff: gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_RECORD) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim lane-checks || status=1; \
+	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim lane-checks rq-guard-proof || status=1; \
 	$(MAKE) eco-equivalence eco-scan-sim || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=$(abspath $(ECO_LAYOUT))/11_eco_change.odb \
@@ -337,6 +337,25 @@ lane-checks:
 	else \
 		echo "lane-checks: fail (exit $$status), see $(BUILD_SIM)/lanes/lanes.log"; exit 1; \
 	fi
+
+# A mutant that clears bit 1 of the R*Q unit's rows_needed survives the bench, because the guard binds
+# only at the first step of a path. The proof shows that issue_want is the same with that bit cleared in
+# every reachable state, and the bad task, the property without the guard, must fail.
+FORMAL ?= build/formal
+
+rq-guard-proof:
+	@mkdir -p $(FORMAL)
+	sby -f -d $(FORMAL)/rq_guard_proof tb/formal/rq_guard.sby proof > $(FORMAL)/rq_guard_proof.log 2>&1; \
+	status=$$(cat $(FORMAL)/rq_guard_proof/status 2>/dev/null); \
+	echo "rq-guard-proof: $${status:-no status}"; \
+	case "$$status" in PASS*) ;; *) tail -5 $(FORMAL)/rq_guard_proof.log; exit 1 ;; esac
+
+rq-guard-proof-bad:
+	@mkdir -p $(FORMAL)
+	sby -f -d $(FORMAL)/rq_guard_bad tb/formal/rq_guard.sby bad > $(FORMAL)/rq_guard_bad.log 2>&1; \
+	status=$$(cat $(FORMAL)/rq_guard_bad/status 2>/dev/null); \
+	echo "rq-guard-proof-bad: $${status:-no status}"; \
+	case "$$status" in FAIL*) ;; *) echo "the property without the guard was not refuted"; exit 1 ;; esac
 
 # gate-level simulations of a netlist: scan shift through every chain, and power-up reset in four states
 NETLIST_SIM ?= $(LAYOUT)/final.v
