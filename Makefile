@@ -268,22 +268,33 @@ equivalence-bad: $(NETLIST_EQ) $(REFERENCE_V) $(NETLIST)
 	grep -q "^equivalence: differs" $(EQUIVALENCE_DIR)/bad.log
 	@echo "equivalence check refused the netlist with a changed gate, as it must"
 
-# continuous integration: the sign-off command's quick groups, then the flow and its checks
+# continuous integration: the sign-off command's quick groups, the model's checks and the benches on CPUs
+# 8 to 14 while the flow runs on 0 to 7; then the layout group beside the proofs and simulations of the
+# netlists, the change order's included. Each side writes its own log, which is printed once it ends.
 CI_SIGNOFF = build/signoff/ci
+CI_LOG = build/ci
+CI_CPUS = 8-14
 LAYOUT_CHECKS = placement,macros,grid,routing,antenna,parasitics,slack,electrical,sdc,constrained,exceptions
 
 ci: floorplan-check-bad utilization-bad model-check
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF)/function
-	$(MAKE) gds picture layout-picture
-	$(MAKE) early
-	$(MAKE) floorplan-check utilization
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(LAYOUT_CHECKS) -j 8 --out $(CI_SIGNOFF)/layout
-	$(MAKE) clock-report PARASITICS=$(CI_SIGNOFF)/layout/parasitics
-	$(MAKE) clock-report-bad
-	$(MAKE) equivalence equivalence-bad
-	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad lane-checks rq-guard-proof rq-guard-proof-bad
-	$(MAKE) eco-bench eco-model-check
-	$(MAKE) eco-equivalence eco-equivalence-bad eco-scan-sim
+	@mkdir -p $(CI_LOG)
+	status=0; \
+	{ taskset -c $(CI_CPUS) $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 \
+		--out $(CI_SIGNOFF)/function && \
+	  $(MAKE) CPUS=$(CI_CPUS) lane-checks rq-guard-proof rq-guard-proof-bad eco-bench eco-model-check; } \
+		> $(CI_LOG)/function.log 2>&1 & function=$$!; \
+	$(MAKE) gds picture layout-picture early floorplan-check utilization || status=1; \
+	wait $$function || status=1; \
+	cat $(CI_LOG)/function.log; \
+	[ $$status = 0 ] || exit 1; \
+	$(MAKE) CPUS=$(CI_CPUS) equivalence equivalence-bad scan-sim reset-sim scan-sim-bad reset-sim-bad \
+		eco-equivalence eco-equivalence-bad eco-scan-sim > $(CI_LOG)/netlist.log 2>&1 & netlist=$$!; \
+	$(PINNED) $(SIGNOFF) run signoff/$(TOP).toml --only $(LAYOUT_CHECKS) -j 8 --out $(CI_SIGNOFF)/layout || status=1; \
+	$(MAKE) clock-report PARASITICS=$(CI_SIGNOFF)/layout/parasitics || status=1; \
+	$(MAKE) clock-report-bad || status=1; \
+	wait $$netlist || status=1; \
+	cat $(CI_LOG)/netlist.log; \
+	exit $$status
 
 # the whole sign-off from this checkout, then the project's own checks on the same layout; a failure of
 # the command is reported after the own checks have run
