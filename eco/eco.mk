@@ -24,8 +24,10 @@ ECO_SIGNOFF = build/signoff/$(TOP)_eco
 ECO_COMMON = flow/open.tcl flow/settings.tcl $(FUNC_SDC)
 CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-# The sub-makes take the base's views as they are (-o), so that an ECO build never rewrites them.
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_VIEWS)/stamp BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS)
+# The sub-makes take the base's views as they are (-o), so that an ECO build never rewrites them. They
+# build into ECO_BUILD with the Makefile's own rules, so ECO_INNER keeps this file's rules for the same
+# files out of them.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_VIEWS)/stamp BUILD=$(ECO_BUILD) VIEWS=$(ECO_VIEWS) ECO_INNER=1
 
 # patched RTL files, in the shell, and at parse time for prerequisites (empty until the copy exists)
 ECO_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE_JSON)
@@ -33,7 +35,7 @@ ECO_SOURCES = $$($(ECO_FILES))
 ECO_SOURCE_FILES = $(shell $(ECO_FILES) 2>/dev/null)
 
 .PHONY: eco-source eco-bench eco-model-check eco-change eco-final eco-equivalence eco-equivalence-bad \
-	eco-proof-final eco-proof-base eco-counts eco-scan-sim
+	eco-proof-final eco-proof-changed eco-counts eco-scan-sim
 
 # patched copy of the base revision's RTL, bench, model and cases
 eco-source:
@@ -83,6 +85,7 @@ $(ECO_BUILD)/base.def: $(ECO_BASE_DEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
+ifndef ECO_INNER
 # synthesis of the patched RTL with the project's own script and settings
 $(ECO_NETLIST): $(ECO_SOURCE_JSON) $(ECO_SOURCE_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(ECO_MAKE) synthesis SOURCES="$(ECO_SOURCES)"
@@ -116,28 +119,30 @@ $(ECO_FINAL).v: $(ECO_LAYOUT)/11_eco_change.odb flow/finish.tcl $(ECO_COMMON)
 eco-final: $(ECO_FINAL).gds
 $(ECO_FINAL).gds: $(ECO_FINAL).v flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL).def --views $(ECO_VIEWS) --out $@
+endif
 
 # proof of the ECO netlist against the patched RTL, with the Makefile's reference and proof run in the
 # ECO folder, guided by the stages of the ECO's synthesis
 eco-equivalence: $(ECO_FINAL).v .WAIT eco-proof-final
 
-# the same proof must refuse the base netlist, which lacks the change; with the new registers missing
-# the checker finds no relation between the registers and ends without an answer (exit 2), which fails
-eco-equivalence-bad: $(ECO_FINAL).v .WAIT eco-proof-base
+# the same proof must refuse a copy of the ECO netlist in which the gate before one output is complemented
+eco-equivalence-bad: $(ECO_FINAL).v .WAIT eco-proof-changed
 
-eco-proof-final eco-proof-base: BUILD = $(ECO_BUILD)
-eco-proof-final eco-proof-base: VIEWS = $(ECO_VIEWS)
+eco-proof-final eco-proof-changed: BUILD = $(ECO_BUILD)
+eco-proof-final eco-proof-changed: VIEWS = $(ECO_VIEWS)
 
 eco-proof-final:
 	$(ECO_MAKE) $(REFERENCE_V) SOURCES="$(ECO_SOURCES)"
 	$(call prove,$(ECO_FINAL).v,$(EQUIVALENCE_DIR)/netlist)
 
-eco-proof-base:
+eco-proof-changed:
 	$(ECO_MAKE) $(REFERENCE_V) SOURCES="$(ECO_SOURCES)"
-	! { $(call prove,$(ECO_BASE_NETLIST),$(EQUIVALENCE_DIR)/bad); } > $(EQUIVALENCE_DIR)/bad.log 2>&1
+	@mkdir -p $(EQUIVALENCE_DIR)
+	python3 scripts/change_gate.py $(ECO_FINAL).v $(EQUIVALENCE_DIR)/changed.v --skip $(EQ_DROPPED)
+	! { $(call prove,$(EQUIVALENCE_DIR)/changed.v,$(EQUIVALENCE_DIR)/bad); } > $(EQUIVALENCE_DIR)/bad.log 2>&1
 	cat $(EQUIVALENCE_DIR)/bad.log
-	grep -q "^equivalence: \(differs\|no answer\)" $(EQUIVALENCE_DIR)/bad.log
-	@echo "equivalence check refused the base netlist against the changed RTL, as it must"
+	grep -q "^equivalence: differs" $(EQUIVALENCE_DIR)/bad.log
+	@echo "equivalence check refused the ECO netlist with a changed gate, as it must"
 
 # cell counts of the change, from the frozen check of the ECO's sign-off run
 eco-counts:
