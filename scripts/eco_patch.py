@@ -12,7 +12,7 @@ from collections import defaultdict
 from check_floorplan import read_settings
 
 # new registers that one clock leaf may take
-LEAF_SHARE = 2
+LEAF_SHARE = 1
 
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
@@ -1148,7 +1148,7 @@ class Patch:
                 peers[pins.get(clock_pin)].append(name)
         groups = defaultdict(list)
         # Each leaf takes at most LEAF_SHARE new registers: six on one leaf raised the slew at its
-        # clock pins to 176 ps at tt, over the 150 ps limit.
+        # clock pins to 176 ps at tt, over the 150 ps limit, and two on one leaf still gave 149 ps.
         taken = defaultdict(int)
         for name in self.new_registers:
             master, pins = self.new.cells[name]
