@@ -191,12 +191,35 @@ deck's.
      - 112,398
      - 1.29
      - 59.6%
+   * - 017 (ECO slew margin)
+     - c4097d2
+     - both revisions to GDS and whole sign-off; base PASS, ECO OPEN (cells added), clock slew 149.4 ps of 150
+     - +0.011 (both)
+     - 0.000
+     - +0.101 (both)
+     - 0
+     - deck 0 (both)
+     - 112,110; ECO 112,398
+     - 1.29
+     - 59.5%; ECO 59.6%
+   * - 018 (release 1.0)
+     - 33cee95
+     - both revisions to GDS and whole sign-off; base PASS, ECO OPEN (cells added only)
+     - +0.011 (both)
+     - 0.000
+     - +0.101 (both)
+     - 0
+     - deck 0 (both)
+     - 112,110; ECO 112,400
+     - 1.29
+     - 59.5%; ECO 59.6%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
 ``005_two_path_sequencer.rst``, ``006_first_route.rst``,
 ``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
 ``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
-``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``. ``signoff.csv``
-is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 015) and holds the figures that
+``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``,
+``017_eco_slew_margin.rst``, ``018_release.rst``. ``signoff.csv``
+is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 018) and holds the figures that
 later sign-off runs are compared with.
