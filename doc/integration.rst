@@ -389,11 +389,11 @@ bits of the REJECT words. In the base revision the new fields read 0 and
 ignore writes, so software tells the revisions apart by writing a code to
 ``AMP`` bits 6:4 and reading it back. The ECO revision has 11 more flops, all
 on existing ``eng_clk`` leaves, and they lengthen one engine scan chain by 11
-(chain 0, 3,125 flops, run 015). The ECO's timing, power and clock figures are within a few
-picoseconds and milliwatts of the base's (run 015), so the port budgets and
-insertion delays above hold for both. The one exception was the clock slew
-at the leaf that took six new flops, which the ECO script now avoids (run
-016).
+(chain 0, 3,125 flops, run 018). The ECO's timing, power and clock figures are within a few
+picoseconds and milliwatts of the base's (run 018), so the port budgets and
+insertion delays above hold for both. The exception is the clock slew at
+the leaves that take the new flops, one flop to a leaf: the worst is
+133.8 ps at tt against the base's 118.2 ps, within the 150 ps limit (run 018).
 
 The chip selects a revision by the views that it reads, with no change to
 its own netlist or floorplan. ``make signoff`` builds both, and the views of
