@@ -259,14 +259,19 @@ endef
 equivalence: $(NETLIST_EQ) $(REFERENCE_V) $(NETLIST)
 	$(call prove,$(NETLIST_EQ),$(EQUIVALENCE_DIR)/netlist)
 
-# the proof must fail on a copy of the netlist in which the gate before one output is complemented
+# The proof must fail on a copy of a netlist in which the gate before one output is complemented:
+# $(call refute_changed_gate,netlist,name in the message)
+define refute_changed_gate
+@mkdir -p $(EQUIVALENCE_DIR)
+python3 scripts/change_gate.py $1 $(EQUIVALENCE_DIR)/changed.v --skip $(EQ_DROPPED)
+! { $(call prove,$(EQUIVALENCE_DIR)/changed.v,$(EQUIVALENCE_DIR)/bad); } > $(EQUIVALENCE_DIR)/bad.log 2>&1
+cat $(EQUIVALENCE_DIR)/bad.log
+grep -q "^equivalence: differs" $(EQUIVALENCE_DIR)/bad.log
+@echo "equivalence check refused $2 with a changed gate, as it must"
+endef
+
 equivalence-bad: $(NETLIST_EQ) $(REFERENCE_V) $(NETLIST)
-	@mkdir -p $(EQUIVALENCE_DIR)
-	python3 scripts/change_gate.py $(NETLIST_EQ) $(EQUIVALENCE_DIR)/changed.v --skip $(EQ_DROPPED)
-	! { $(call prove,$(EQUIVALENCE_DIR)/changed.v,$(EQUIVALENCE_DIR)/bad); } > $(EQUIVALENCE_DIR)/bad.log 2>&1
-	cat $(EQUIVALENCE_DIR)/bad.log
-	grep -q "^equivalence: differs" $(EQUIVALENCE_DIR)/bad.log
-	@echo "equivalence check refused the netlist with a changed gate, as it must"
+	$(call refute_changed_gate,$(NETLIST_EQ),the netlist)
 
 # continuous integration: the sign-off command's quick groups, the model's checks and the benches on CPUs
 # 8 to 14 while the flow runs on 0 to 7; then the layout group beside the proofs and simulations of the

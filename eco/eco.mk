@@ -137,12 +137,7 @@ eco-proof-final:
 
 eco-proof-changed:
 	$(ECO_MAKE) $(REFERENCE_V) SOURCES="$(ECO_SOURCES)"
-	@mkdir -p $(EQUIVALENCE_DIR)
-	python3 scripts/change_gate.py $(ECO_FINAL).v $(EQUIVALENCE_DIR)/changed.v --skip $(EQ_DROPPED)
-	! { $(call prove,$(EQUIVALENCE_DIR)/changed.v,$(EQUIVALENCE_DIR)/bad); } > $(EQUIVALENCE_DIR)/bad.log 2>&1
-	cat $(EQUIVALENCE_DIR)/bad.log
-	grep -q "^equivalence: differs" $(EQUIVALENCE_DIR)/bad.log
-	@echo "equivalence check refused the ECO netlist with a changed gate, as it must"
+	$(call refute_changed_gate,$(ECO_FINAL).v,the ECO netlist)
 
 # cell counts of the change, from the frozen check of the ECO's sign-off run
 eco-counts:
