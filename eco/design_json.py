@@ -4,16 +4,19 @@ import json
 import pathlib
 import sys
 
-SOURCE = sys.argv[1]
-base = json.loads(pathlib.Path(SOURCE, "design.json").read_text())
+# The file is written in the first folder, and its paths name the second, where the copy ends up.
+FOLDER = sys.argv[1]
+SOURCE = sys.argv[2] if len(sys.argv) > 2 else FOLDER
+base = json.loads(pathlib.Path(FOLDER, "design.json").read_text())
 
 
 def moved(paths):
     return [f"{SOURCE}/{path}" for path in paths]
 
 
+# The change order's two units come after the base's files.
 design = dict(base)
-design["files"] = moved(base["files"])
+design["files"] = moved(base["files"] + ["rtl/pbr_history_rule.sv", "rtl/pbr_history_fields.sv"])
 design["model"] = f"{SOURCE}/{base['model']}"
 bench = dict(base["bench"])
 bench["files"] = moved(bench["files"])
@@ -31,4 +34,4 @@ for run in bench["plusargs"]:
 bench["plusargs"] = runs
 design["bench"] = bench
 
-pathlib.Path(SOURCE, "design.json").write_text(json.dumps(design, indent=2) + "\n")
+pathlib.Path(FOLDER, "design.json").write_text(json.dumps(design, indent=2) + "\n")

@@ -19,6 +19,9 @@ ECO_NETLIST = $(ECO_SYNTH)/$(TOP).v
 ECO_LAYOUT = $(ECO_BUILD)/layout
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_EDITS = $(ECO_BUILD)/patch/edits.txt
+ECO_UNITS = $(ECO_BUILD)/units
+ECO_UNIT_NAMES = pbr_history_rule pbr_history_fields
+ECO_UNIT_NETLISTS = $(ECO_UNIT_NAMES:%=$(ECO_UNITS)/%.v)
 ECO_FINAL = $(ECO_LAYOUT)/final
 ECO_SIGNOFF = build/signoff/$(TOP)_eco
 ECO_COMMON = flow/open.tcl flow/settings.tcl $(FUNC_SDC)
@@ -34,21 +37,28 @@ ECO_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv
 ECO_SOURCES = $$($(ECO_FILES))
 ECO_SOURCE_FILES = $(shell $(ECO_FILES) 2>/dev/null)
 
-.PHONY: eco-source eco-bench eco-model-check eco-change eco-final eco-equivalence eco-equivalence-bad \
-	eco-proof-final eco-proof-changed eco-counts eco-scan-sim
+.PHONY: eco-source eco-bench eco-model-check eco-change eco-final eco-equivalence \
+	eco-equivalence-bad eco-proof-final eco-proof-changed eco-counts eco-scan-sim
 
-# patched copy of the base revision's RTL, bench, model and cases
+# Patched copy of the base revision's RTL, bench, model and cases. It is built beside the copy and
+# then taken over file by file where the content differs, so that a file whose content stays keeps its
+# date and the synthesis and layout behind it are not redone.
+ECO_STAGING = $(ECO_SOURCE).new
+
 eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model design.json $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	cp eco/tb/*.svh $(ECO_SOURCE)/tb/
-	cp -r eco/cases/* $(ECO_SOURCE)/tests/cases/
-	python3 eco/design_json.py $(ECO_SOURCE)
+	rm -rf $(ECO_STAGING)
+	mkdir -p $(ECO_STAGING)/tests
+	cp -r rtl tb model design.json $(ECO_STAGING)/
+	cp -r tests/cases $(ECO_STAGING)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_STAGING) < $$patch || exit 1; done
+	cp eco/tb/*.svh $(ECO_STAGING)/tb/
+	cp -r eco/cases/* $(ECO_STAGING)/tests/cases/
+	python3 eco/design_json.py $(ECO_STAGING) $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	rsync -r --checksum --delete $(ECO_STAGING)/ $(ECO_SOURCE)/
+	rm -rf $(ECO_STAGING)
 
-$(ECO_SOURCE_JSON):
+$(ECO_SOURCE_JSON): $(ECO_PATCHES) eco/design_json.py
 	$(MAKE) --no-print-directory eco-source
 
 # every run of the ECO bench on the patched RTL, four-state
@@ -86,14 +96,23 @@ $(ECO_BUILD)/base.def: $(ECO_BASE_DEF)
 	cp $< $@
 
 ifndef ECO_INNER
-# synthesis of the patched RTL with the project's own script and settings
-$(ECO_NETLIST): $(ECO_SOURCE_JSON) $(ECO_SOURCE_FILES) $(FUNC_SDC) tools/synth.tcl
+# Synthesis of the patched RTL with the project's own script and settings. The copy's design.json is
+# only needed to exist, since it also lists the bench runs, which the netlist does not depend on.
+$(ECO_NETLIST): $(ECO_SOURCE_FILES) $(FUNC_SDC) tools/synth.tcl | $(ECO_SOURCE_JSON)
 	$(ECO_MAKE) synthesis SOURCES="$(ECO_SOURCES)"
 
-# edit list: new registers, registers whose next state changed, and the fan-in cones that the base lacks
-$(ECO_EDITS): $(ECO_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_patch.py
+# each new unit of the change order on its own, for area
+$(ECO_UNITS)/%.v: $(ECO_SOURCE)/rtl/%.sv constraints/eco_units.sdc tools/synth_unit.tcl | $(ECO_SOURCE_JSON)
 	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-def $(ECO_BASE_DEF) --new $(ECO_NETLIST) \
+	env UNIT_TOP=$* UNIT_SOURCES=$(ECO_SOURCE)/rtl/$*.sv UNIT_SDC=constraints/eco_units.sdc UNIT_OUT=$@ \
+		THREADS=$(THREADS) $(SYNTHESIZE) tools/synth_unit.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	head -5 $(basename $@).cells.txt | tail -1
+
+# edit list: the units and the gates that join them to the base, checked against the whole changed RTL
+$(ECO_EDITS): $(ECO_NETLIST) $(ECO_UNIT_NETLISTS) eco/joins.py $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-def $(ECO_BASE_DEF) --target $(ECO_NETLIST) \
+		--units $(foreach unit,$(ECO_UNIT_NAMES),$(unit)=$(ECO_UNITS)/$(unit).v) --joins eco/joins.py \
 		--liberty $(CELL_LIBERTY) $(wildcard $(ECO_VIEWS)/*.lib) --settings flow/settings.tcl \
 		--held $(EQ_HELD) --dropped $(EQ_DROPPED) --edits $@ \
 		> $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/foreshore_pbr.sv b/rtl/foreshore_pbr.sv
---- a/rtl/foreshore_pbr.sv	2026-12-24 19:56:21.322716997 +0000
-+++ b/rtl/foreshore_pbr.sv	2026-12-24 20:02:38.400997489 +0000
+--- a/rtl/foreshore_pbr.sv	2026-12-25 08:35:14.698195903 +0000
++++ b/rtl/foreshore_pbr.sv	2026-12-25 08:35:14.707251611 +0000
 @@ -180,6 +180,7 @@
    logic        replay_check;
    logic [15:0] cfo_rate;
@@ -50,8 +50,8 @@ diff -ruN a/rtl/foreshore_pbr.sv b/rtl/foreshore_pbr.sv
      .hop_p1_addr       (hop_p1_addr),
      .hop_p1_rvalid     (hop_p1_rvalid),
 diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
---- a/rtl/pbr_checker.sv	2026-12-24 19:56:21.322851398 +0000
-+++ b/rtl/pbr_checker.sv	2026-12-24 20:02:38.399673280 +0000
+--- a/rtl/pbr_checker.sv	2026-12-25 08:35:14.698361863 +0000
++++ b/rtl/pbr_checker.sv	2026-12-25 08:43:04.896971878 +0000
 @@ -34,6 +34,7 @@
    input  logic             replay_check,
    input  logic [15:0]      cfo_rate,
@@ -70,40 +70,25 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
    output logic             rej_event,
    output logic [1:0]       rej_event_path,
    output logic [6:0]       rej_event_channel,
-@@ -534,6 +536,32 @@
+@@ -534,6 +536,17 @@
      cq_magnitude <= absolute23(cq);
    end
  
-+  // history ratio
-+  // The rule compares bits 14:7 of the magnitudes and leaves out magnitudes
-+  // of 32768 and more, which only products close to full scale reach. The
-+  // extra step in the limit covers the dropped low bits, so a tone that is
-+  // within the ratio at full precision is never rejected by it. We test
-+  // |y - h| - 1 > L, the larger of y - h - 1 and h - y - 1 against the
-+  // limit, so that the ratio field enters only at the last compare.
-+  logic [7:0] y_reduced;
-+  logic [7:0] history_reduced;
-+  logic [6:0] history_limit;
-+  logic [8:0] history_above;
-+  logic [8:0] history_below;
-+  logic [8:0] history_distance;
-+  logic       history_in_range;
-+  logic       history_ratio_fail;
++  // history rule, registered beside the amplitude compares
++  logic history_ratio_fail;
 +
-+  assign y_reduced = y_magnitude[14:7];
-+  assign history_reduced = history_magnitude[14:7];
-+  assign history_limit = 7'((history_reduced >> 1) >> ~history_ratio);
-+  assign history_above = {1'b0, y_reduced} + {1'b1, ~history_reduced};
-+  assign history_below = {1'b0, history_reduced} + {1'b1, ~y_reduced};
-+  assign history_distance = history_above[8] ? history_below : history_above;
-+  assign history_in_range = !y_magnitude[15] && !history_magnitude[15];
-+  assign history_ratio_fail = (history_ratio != 3'd0) && history_in_range && !history_distance[8]
-+                           && (history_distance[7:0] > {1'b0, history_limit});
++  pbr_history_rule u_history_rule (
++    .clk                (clk),
++    .y_magnitude        (y_magnitude),
++    .history_magnitude  (history_magnitude),
++    .history_ratio      (history_ratio),
++    .history_ratio_fail (history_ratio_fail)
++  );
 +
    // verdict
    logic low_takes_part;
    logic high_takes_part;
-@@ -557,9 +585,11 @@
+@@ -557,9 +570,11 @@
      verdict_reasons[REASON_SLOPE] = channel_ok && slope_check && low_takes_part && high_takes_part
                                   && !slope_skip && !slope_pass;
      verdict_reasons[REASON_REPLAY] = channel_ok && replay_check && history_takes_part && replay_match;
@@ -115,9 +100,100 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
    assign rej_event = stage[10] && (verdict_reasons != '0);
    assign rej_event_path = path;
    assign rej_event_channel = channel;
+diff -ruN a/rtl/pbr_history_fields.sv b/rtl/pbr_history_fields.sv
+--- a/rtl/pbr_history_fields.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/pbr_history_fields.sv	2026-12-25 08:42:56.345345378 +0000
+@@ -0,0 +1,37 @@
++// Register fields of the change order
++//
++// AMP.history_ratio holds the rule's code, and STATUS.history_rejects counts
++// the REJECT words that carry the history reason. The count saturates at
++// 255, and a write to AMP with bit 7 set clears it.
++module pbr_history_fields (
++  input  logic       clk,
++  input  logic       rst_n,
++  input  logic       amp_write,
++  input  logic [3:0] amp_wdata,
++  input  logic       history_reject,
++  output logic [2:0] history_ratio,
++  output logic [7:0] history_rejects
++);
++
++  logic history_clear;
++
++  // A clear in the cycle of a reject leaves that reject counted.
++  assign history_clear = amp_write && amp_wdata[3];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      history_ratio <= 3'd0;
++      history_rejects <= 8'd0;
++    end else begin
++      if (amp_write) begin
++        history_ratio <= amp_wdata[2:0];
++      end
++      if (history_clear) begin
++        history_rejects <= {7'd0, history_reject};
++      end else if (history_reject && history_rejects != 8'hff) begin
++        history_rejects <= history_rejects + 8'd1;
++      end
++    end
++  end
++
++endmodule
+diff -ruN a/rtl/pbr_history_rule.sv b/rtl/pbr_history_rule.sv
+--- a/rtl/pbr_history_rule.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/pbr_history_rule.sv	2026-12-25 08:53:52.301538051 +0000
+@@ -0,0 +1,46 @@
++// History rule of the change order
++//
++// A tone fails when its magnitude departs from its history's by more than
++// the fraction that the code sets. Bits 14:7 of the two magnitudes are
++// compared, and the result is registered with the checker's amplitude
++// compares, so the verdict reads it from a flop.
++module pbr_history_rule (
++  input  logic        clk,
++  /* verilator lint_off UNUSEDSIGNAL */
++  // the rule reads bits 15:7 of each magnitude
++  input  logic [15:0] y_magnitude,
++  input  logic [15:0] history_magnitude,
++  /* verilator lint_on UNUSEDSIGNAL */
++  input  logic [2:0]  history_ratio,
++  output logic        history_ratio_fail
++);
++
++  // Magnitudes of 32768 and more, which only products close to full scale
++  // reach, are left out. The extra step in the limit covers the dropped low
++  // bits, so a tone that is within the ratio at full precision is never
++  // rejected. Each side is one sum of three terms, y + ~h + ~L = y - h - L - 2,
++  // which is not negative when y lies above h + L + 1. The two sums run side
++  // by side, since a difference followed by a compare was too deep for the
++  // cycle at the slow corner.
++  logic [7:0] y_reduced;
++  logic [7:0] history_reduced;
++  logic [6:0] history_limit;
++  logic [9:0] history_above;
++  logic [9:0] history_below;
++  logic       history_in_range;
++  logic       history_outside;
++
++  assign y_reduced = y_magnitude[14:7];
++  assign history_reduced = history_magnitude[14:7];
++  assign history_limit = 7'((history_reduced >> 1) >> ~history_ratio);
++  assign history_above = {2'b00, y_reduced} + {2'b11, ~history_reduced} + {3'b111, ~history_limit};
++  assign history_below = {2'b00, history_reduced} + {2'b11, ~y_reduced} + {3'b111, ~history_limit};
++  assign history_in_range = !y_magnitude[15] && !history_magnitude[15];
++  assign history_outside = (history_ratio != 3'd0) && history_in_range
++                        && (!history_above[9] || !history_below[9]);
++
++  always_ff @(posedge clk) begin
++    history_ratio_fail <= history_outside;
++  end
++
++endmodule
 diff -ruN a/rtl/pbr_intake.sv b/rtl/pbr_intake.sv
---- a/rtl/pbr_intake.sv	2026-12-24 19:56:21.323133356 +0000
-+++ b/rtl/pbr_intake.sv	2026-12-24 20:02:38.399764471 +0000
+--- a/rtl/pbr_intake.sv	2026-12-25 08:35:14.698692963 +0000
++++ b/rtl/pbr_intake.sv	2026-12-25 08:35:14.707974645 +0000
 @@ -26,6 +26,7 @@
    input  logic             replay_check,
    input  logic [15:0]      cfo_rate,
@@ -201,8 +277,8 @@ diff -ruN a/rtl/pbr_intake.sv b/rtl/pbr_intake.sv
  
    // checks
 diff -ruN a/rtl/pbr_pkg.sv b/rtl/pbr_pkg.sv
---- a/rtl/pbr_pkg.sv	2026-12-24 19:56:21.324464579 +0000
-+++ b/rtl/pbr_pkg.sv	2026-12-24 20:02:38.399981377 +0000
+--- a/rtl/pbr_pkg.sv	2026-12-25 08:35:14.699442497 +0000
++++ b/rtl/pbr_pkg.sv	2026-12-25 08:35:14.708290556 +0000
 @@ -32,12 +32,13 @@
    localparam logic [3:0] RES_ABORT = 4'h4;
  
@@ -219,8 +295,8 @@ diff -ruN a/rtl/pbr_pkg.sv b/rtl/pbr_pkg.sv
  
  endpackage
 diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
---- a/rtl/pbr_regs.sv	2026-12-24 19:56:21.324694310 +0000
-+++ b/rtl/pbr_regs.sv	2026-12-24 20:02:38.400599975 +0000
+--- a/rtl/pbr_regs.sv	2026-12-25 08:35:14.699562572 +0000
++++ b/rtl/pbr_regs.sv	2026-12-25 08:43:10.938755048 +0000
 @@ -27,6 +27,7 @@
    output logic              replay_check,
    output logic [15:0]       cfo_rate,
@@ -237,52 +313,33 @@ diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
  
    // u_hop port 0
    output logic              hop_req,
-@@ -83,6 +85,8 @@
+@@ -83,6 +85,7 @@
    logic [15:0][31:0] read_words;
    logic [5:0]        ctrl;
    logic [7:0]        done_count;
 +  logic [7:0]        history_rejects;
-+  logic              history_clear;
    logic [2:0]        irq_enable;
    logic [2:0]        irq_status;
    logic [2:0]        irq_enable_next;
-@@ -113,12 +117,27 @@
+@@ -113,6 +116,17 @@
    assign irq_status_next = (irq_status & ~irq_clear) | irq_events;
    assign irq_enable_next = write_word[IRQ_ENABLE] ? reg_wdata[2:0] : irq_enable;
  
-+  // history rejects
-+  // A clear in the cycle of a reject leaves that reject counted.
-+  assign history_clear = write_word[AMP] && reg_wdata[7];
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      history_rejects <= 8'd0;
-+    end else if (history_clear) begin
-+      history_rejects <= {7'd0, event_history};
-+    end else if (event_history && history_rejects != 8'hff) begin
-+      history_rejects <= history_rejects + 8'd1;
-+    end
-+  end
++  // change order fields
++  pbr_history_fields u_history_fields (
++    .clk             (clk),
++    .rst_n           (rst_n),
++    .amp_write       (write_word[AMP]),
++    .amp_wdata       (reg_wdata[7:4]),
++    .history_reject  (event_history),
++    .history_ratio   (history_ratio),
++    .history_rejects (history_rejects)
++  );
 +
    // registers
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       ctrl <= 6'h3c;
-       cfo_rate <= 16'd0;
-       amp_ratio <= 4'hc;
-+      history_ratio <= 3'd0;
-       slope_tol <= 4'h8;
-       replay_tol <= 8'd0;
-       peak_shift <= 3'd2;
-@@ -138,6 +157,7 @@
-       end
-       if (write_word[AMP]) begin
-         amp_ratio <= reg_wdata[3:0];
-+        history_ratio <= reg_wdata[6:4];
-       end
-       if (write_word[SLOPE]) begin
-         slope_tol <= reg_wdata[3:0];
-@@ -173,9 +193,9 @@
+@@ -173,9 +187,9 @@
  
    // read words
    assign read_words[CTRL] = {26'd0, ctrl};
@@ -295,8 +352,8 @@ diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
    assign read_words[REPLAY] = {24'd0, replay_tol};
    assign read_words[PEAK] = {29'd0, peak_shift};
 diff -ruN a/rtl/pbr_result.sv b/rtl/pbr_result.sv
---- a/rtl/pbr_result.sv	2026-12-24 19:56:21.324856574 +0000
-+++ b/rtl/pbr_result.sv	2026-12-24 20:02:38.400675627 +0000
+--- a/rtl/pbr_result.sv	2026-12-25 08:35:14.699706932 +0000
++++ b/rtl/pbr_result.sv	2026-12-25 08:35:14.708779342 +0000
 @@ -12,7 +12,7 @@
    // reject queue
    input  logic             queue_push,

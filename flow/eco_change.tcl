@@ -98,44 +98,6 @@ proc clear_room {} {
     puts "eco change: [dict size $cleared] decap cells make way for [llength $changed] new or resized cells"
 }
 
-# Each new gate moves, a few rounds over, to the median of the pins that its nets reach, so that a
-# chain across the die spreads along its nets. Registers stay beside their clock leaves.
-proc median_of {values} {
-    set values [lsort -integer $values]
-    set count [llength $values]
-    return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
-}
-
-proc settle {insts} {
-    for {set round 0} {$round < 8} {incr round} {
-        foreach inst $insts {
-            if {[[$inst getMaster] isSequential]} continue
-            set xs {}
-            set ys {}
-            foreach term [$inst getITerms] {
-                set net [$term getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} continue
-                foreach other [$net getITerms] {
-                    if {[$other getInst] eq $inst} continue
-                    lassign [[$other getInst] getLocation] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-                foreach port [$net getBTerms] {
-                    lassign [$port getFirstPinLocation] found x y
-                    if {$found} {
-                        lappend xs $x
-                        lappend ys $y
-                    }
-                }
-            }
-            if {[llength $xs]} {
-                $inst setLocation [median_of $xs] [median_of $ys]
-            }
-        }
-    }
-}
-
 proc report_slack_line {name} {
     set line {}
     foreach corner {slow fast} {
@@ -199,20 +161,6 @@ foreach edit $edits {
     }
 }
 
-# A register whose new function needs another kind of flop keeps its name, place, clock and scan pins.
-set replaced 0
-foreach edit $edits {
-    lassign $edit kind name master
-    if {$kind ne "replace"} continue
-    lassign [remake_instance [inst_of $name] [$db findMaster $master] 1] inst nets
-    dict for {pin net} $nets {
-        touch $net
-    }
-    $inst setPlacementStatus PLACED
-    lappend added $inst
-    incr replaced
-}
-
 # connections
 set connected 0
 foreach edit $edits {
@@ -256,7 +204,7 @@ foreach name [dict keys $touched] {
     }
 }
 global_connect
-puts "eco change: [llength $added] cells added ($replaced replaced), $connected pins connected, $deleted cells deleted, $emptied nets emptied"
+puts "eco change: [llength $added] cells added, $connected pins connected, $deleted cells deleted, $emptied nets emptied"
 
 # Base gates that now drive new logic too take more load, so the repair may resize them; every
 # other base cell stays locked.
@@ -275,8 +223,7 @@ foreach inst $added {
 }
 puts "eco change: [dict size $sizable] base gates that drive new logic may be resized"
 
-# placement of the new cells
-settle $added
+# placement of the new cells, from the places that the edit list gives them
 clear_room
 place_changed
 check_placement -verbose
@@ -291,14 +238,16 @@ foreach name [dict keys $touched] {
 puts "eco change: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# The copied cells come with the sizes that synthesis gave them for ideal wires, and the reason bit
+# The units come with the sizes that synthesis gave them for ideal wires, and the history reason
 # crosses from the checker to the intake's registers, so the new logic is repaired on the global
-# routes before any of it is routed in detail.
+# routes before any of it is routed in detail. The repair only sizes and buffers: it rebuilds no
+# cone of base logic and leaves the clock tree as it is.
+set eco_moves {size buffer}
 estimate_parasitics -global_routing
 report_slack_line placed
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence $eco_moves -skip_last_gasp
 clear_room
 place_changed
 global_route -end_incremental
@@ -322,22 +271,46 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Timing on the extracted wires; a repair runs only if the new logic misses.
+# Timing on the extracted wires; a repair runs only if a path through the new cells misses.
+proc new_pins {} {
+    global base_masters
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER_* $name] || [dict exists $base_masters $name]} continue
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                lappend pins [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+
 set judged {}
+set new_worst {}
 proc judge {name} {
-    global reports max_rc_rules judged
+    global reports max_rc_rules judged new_worst
     lappend judged $name
     extract_parasitics -for_timing -ext_model_file $max_rc_rules
+    set pins [new_pins]
     set out [open $reports/eco_change_slack_$name.rpt w]
+    set new_worst {}
     foreach corner {slow fast} {
         foreach delay {max min} {
             set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
             puts $out "worst slack $delay $corner [format %.3f [get_property $path slack]]"
+            set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner -sort_by_slack] 0]
+            set slack [get_property $path slack]
+            lappend new_worst $slack
+            puts $out "new paths $delay $corner [format %.3f $slack]"
         }
     }
     close $out
     report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} -digits 3 \
         > $reports/eco_change_paths_$name.rpt
+    report_checks -through $pins -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} \
+        -digits 3 > $reports/eco_change_new_paths_$name.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_change_electrical_$name.rpt
 }
 
@@ -353,12 +326,12 @@ proc logic_cells {} {
 
 judge routed
 set count_before [logic_cells]
-# A last round on the extracted wires, only if the new logic still misses.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+# A last round on the extracted wires, only if a path through the new cells still misses.
+if {[tcl::mathfunc::min {*}$new_worst] < 0} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence $eco_moves -skip_last_gasp
     # Hold repair pads every narrow endpoint of the base too, so it runs only on a real miss.
     if {[sta::worst_slack -min] < 0} {
         repair_timing -hold -hold_margin $hold_margin

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Works out a functional ECO as an edit list: the gates of a resynthesized netlist that the routed one lacks."""
+"""Works out a functional ECO as an edit list: the change order's units, synthesized on their own, and the
+gates that join them to the routed netlist, checked against a synthesis of the whole changed RTL."""
 
 import argparse
 import fnmatch
@@ -458,20 +459,6 @@ def cell_sinks(name, master, pins, model, values):
     return result
 
 
-class Overlay(dict):
-    """Signatures with some nets changed, read through to the rest."""
-
-    def __init__(self, base, changed):
-        super().__init__(changed)
-        self.base = base
-
-    def __missing__(self, net):
-        return self.base[net]
-
-    def get(self, net, default=None):
-        return dict.get(self, net, self.base.get(net, default))
-
-
 def sinks(netlist, models, values, dropped):
     """Signatures of what the logic feeds: next state of each register, macro and latch inputs, outputs."""
     result = {}
@@ -539,7 +526,7 @@ def rare(signature):
 
 
 class Patch:
-    """The edits that turn the base netlist into one equal to the new netlist."""
+    """The edits that turn the base netlist into the joined one (new), checked against the target netlist."""
 
     def __init__(self, base, new, models, base_values, new_values, positions, ports, settings):
         self.base = base
@@ -553,7 +540,6 @@ class Patch:
         self.cells = {}
         self.nets = set()
         self.connections = {}
-        self.replaced = {}
         self.deleted = set()
         self.realized = {}
         self.inverted = {}
@@ -561,11 +547,8 @@ class Patch:
         self.reused = set()
         self.ties = {}
         self.new_registers = []
-        self.removed_registers = []
-        self.changed_registers = []
+        self.beside = {}
         self.stitches = []
-        self.substitutions = []
-        self.fixed = set()
         clock_nets = self.clock_nets(base)
         self.clock = clock_nets
         self.by_signature = defaultdict(list)
@@ -637,169 +620,6 @@ class Patch:
     def is_base(self, net):
         return net in self.base.driver or net in self.base.loads
 
-    # substitution where the change enters the base logic
-
-    def sink_nets(self, key):
-        """The new netlist's nets behind one sink."""
-        if key[0] == "port":
-            return [key[1]]
-        master, pins = self.new.cells[key[1]]
-        if key[0] == "pin":
-            return [pins[key[2]]]
-        return [pins[pin] for pin in self.functional_pins(self.models[master]) if pin in pins]
-
-    def unmatched_cone(self, net, seen):
-        """The nets of a new cone that have no equal in the base, walked back from one net."""
-        found = []
-        pending = [net]
-        while pending:
-            net = pending.pop()
-            if net in seen or net.startswith("1'b"):
-                continue
-            seen.add(net)
-            signature = self.new_values.get(net, 0)
-            if not rare(signature) and signature in self.by_signature:
-                continue
-            driver = self.new.driver.get(net)
-            if not driver or not driver[0]:
-                continue
-            master, pins = self.new.cells[driver[0]]
-            model = self.models[master]
-            if model.kind != "logic":
-                continue
-            found.append(net)
-            pending += [pins[pin] for pin in model.inputs if pin in pins]
-        return found
-
-    def base_region(self, keys, depth=25):
-        """Base nets within some gates of the given sinks, with their depth."""
-        region = {}
-        pending = []
-        for key in keys:
-            if key[0] == "port":
-                pending.append((key[1], 0))
-                continue
-            master, pins = self.base.cells[key[1]]
-            wanted = [key[2]] if key[0] == "pin" else self.functional_pins(self.models[master])
-            pending += [(pins[pin], 0) for pin in wanted if pin in pins]
-        while pending:
-            net, level = pending.pop()
-            if not net or net in self.clock or region.get(net, depth + 1) <= level:
-                continue
-            region[net] = level
-            driver = self.base.driver.get(net)
-            if level < depth and driver and driver[0]:
-                master, pins = self.base.cells[driver[0]]
-                model = self.models[master]
-                if model.kind == "logic":
-                    pending += [(pins[pin], level + 1) for pin in model.inputs if pin in pins]
-        return region
-
-    def propagate(self, net, value):
-        """The base nets that change when one net takes another value, in order of evaluation."""
-        order = self.base.order
-        changed = {net: value}
-        heap = []
-
-        def schedule(source):
-            for name, _ in self.base.loads.get(source, []):
-                if name in order:
-                    heapq.heappush(heap, (order[name], name))
-
-        schedule(net)
-        done = set()
-        while heap:
-            _, name = heapq.heappop(heap)
-            if name in done:
-                continue
-            done.add(name)
-            master, pins = self.base.cells[name]
-            model = self.models[master]
-            environment = {pin: changed.get(pins.get(pin), self.base_values.get(pins.get(pin, "1'b0"), 0))
-                           for pin in model.inputs}
-            for pin, function in model.functions.items():
-                output = pins.get(pin)
-                if output is None:
-                    continue
-                result = function(environment, MASK)
-                if result != changed.get(output, self.base_values.get(output, 0)):
-                    changed[output] = result
-                    schedule(output)
-        return changed
-
-    def try_substitution(self, net, value, new_sinks, changed_keys):
-        """The sinks that a base net fixes when it carries a new value, or None if it breaks any."""
-        driver = self.base.driver.get(net)
-        if not driver or not driver[0] or self.models[self.base.cells[driver[0]][0]].kind != "logic":
-            return None
-        if any(not name for name, _ in self.base.loads.get(net, [])):
-            return None
-        changed = self.propagate(net, value)
-        values = Overlay(self.base_values, changed)
-        reached = set()
-        for changed_net in changed:
-            for name, _ in self.base.loads.get(changed_net, []):
-                if name and self.models[self.base.cells[name][0]].kind in ("flop", "sequential"):
-                    reached.add(name)
-                elif not name:
-                    return None
-        fixed = set()
-        for name in reached:
-            master, pins = self.base.cells[name]
-            for key, signature in cell_sinks(name, master, pins, self.models[master], values).items():
-                if key not in new_sinks:
-                    continue
-                if signature != new_sinks[key]:
-                    return None
-                if key in changed_keys:
-                    fixed.add(key)
-        # One sink alone gains nothing over a copy of its cone and keeps the base's cells behind the net.
-        return (changed, fixed) if len(fixed) > 1 else None
-
-    def substitute(self, base_sinks, new_sinks):
-        """Finds base nets that, given the value of a new net, make whole groups of changed sinks right, so
-        that the patch feeds those nets instead of copying every cone behind the sinks."""
-        changed_keys = {key for key, signature in new_sinks.items()
-                        if key in base_sinks and base_sinks[key] != signature}
-        feeds = defaultdict(set)
-        for key in changed_keys:
-            seen = set()
-            for net in self.sink_nets(key):
-                for found in self.unmatched_cone(net, seen):
-                    feeds[found].add(key)
-        region = self.base_region(changed_keys)
-        ones = {net: self.base_values.get(net, 0).bit_count() for net in region}
-        for net in sorted(feeds, key=lambda net: (-len(feeds[net]), net)):
-            if feeds[net] <= self.fixed:
-                continue
-            target = self.new_values.get(net, 0)
-            target_ones = target.bit_count()
-            limit = min(target_ones, WIDTH - target_ones) // 4
-            candidates = []
-            for base_net, count in ones.items():
-                if abs(count - target_ones) > limit or base_net not in region:
-                    continue
-                difference = (self.base_values.get(base_net, 0) ^ target).bit_count()
-                if 0 < difference <= limit:
-                    driver = self.base.driver.get(base_net)
-                    position = self.base.order.get(driver[0], 0) if driver else 0
-                    candidates.append((difference, position, base_net))
-            for _, _, base_net in sorted(candidates)[:4]:
-                result = self.try_substitution(base_net, target, new_sinks, changed_keys)
-                if result is None:
-                    continue
-                changed, fixed = result
-                for changed_net in changed:
-                    old = self.base_values.get(changed_net)
-                    if changed_net in self.by_signature.get(old, []):
-                        self.by_signature[old].remove(changed_net)
-                    region.pop(changed_net, None)
-                    ones.pop(changed_net, None)
-                self.base_values.update(changed)
-                self.fixed |= fixed
-                self.substitutions.append((base_net, net, len(fixed)))
-                break
-
     # new cells
 
     def add_cell(self, name, master, pins):
@@ -838,6 +658,13 @@ class Patch:
             self.realized[net] = found
             self.reused.add(net)
             return found
+        # A base net whose value is too rare to match by signature, such as a register's write enable, is
+        # taken as it is, so long as the change left it alone.
+        if self.is_base(net):
+            if self.base_values.get(net) != signature:
+                raise ValueError(f"base net {net} feeds the change and takes another value in the joined netlist")
+            self.realized[net] = net
+            return net
         if name == "":
             raise ValueError(f"port {pin} has no equal net in the base")
         master, pins = self.new.cells[name]
@@ -876,17 +703,14 @@ class Patch:
         return self.realized[net]
 
     def register_output(self, name, pin):
-        return f"eco_{self.new.cells[name][1][pin]}"
+        net = self.new.cells[name][1][pin]
+        return net if net.startswith("eco_") else f"eco_{net}"
 
     # registers
 
     def scan_twin(self, master):
         twin = re.sub(r"^sky130_fd_sc_hd__(e?df)", r"sky130_fd_sc_hd__s\1", master)
         return twin if twin in self.models else None
-
-    @staticmethod
-    def family(master):
-        return re.sub(r"_\d+$", "", master)
 
     def functional_pins(self, model):
         return [pin for pin in model.inputs if pin not in model.clocks and pin not in ("SCD", "SCE")]
@@ -895,21 +719,12 @@ class Patch:
         """Points a base cell's pin at a new net."""
         self.connections[(name, pin)] = net
 
-    def patch(self, base_sinks, new_sinks):
-        base, new = self.base, self.new
-        flops_new = {name for name, (master, _) in new.cells.items() if self.models[master].kind == "flop"}
-        flops_base = {name for name, (master, _) in base.cells.items() if self.models[master].kind == "flop"}
-        self.new_registers = sorted(flops_new - flops_base)
-        self.removed_registers = sorted(flops_base - flops_new)
-        self.changed_registers = []
-        others = [name for name, (master, _) in new.cells.items() if self.models[master].kind == "sequential"]
-        missing = [name for name in others if name not in base.cells]
-        if missing:
-            raise ValueError(f"the patch adds latches, clock gates or macros, which it cannot place: {missing[:3]}")
-
-        # new registers
+    def add_registers(self):
+        """The units' registers, each as the scan twin of its master, and the logic behind their inputs."""
+        self.new_registers = sorted(name for name, (master, _) in self.new.cells.items()
+                                    if name not in self.base.cells and self.models[master].kind == "flop")
         for name in self.new_registers:
-            master, pins = new.cells[name]
+            master, pins = self.new.cells[name]
             skip = fnmatch.fnmatchcase(name, self.settings["scan_skip"])
             twin = master if skip else self.scan_twin(master)
             if twin is None:
@@ -922,87 +737,10 @@ class Patch:
             self.cells[name] = (twin, copied)
             self.nets.update(copied.values())
         for name in self.new_registers:
-            master, pins = new.cells[name]
-            model = self.models[master]
-            for pin in self.functional_pins(model):
+            master, pins = self.new.cells[name]
+            for pin in self.functional_pins(self.models[master]):
                 if pin in pins:
                     self.cells[name][1][pin] = self.realize(pins[pin], None)
-
-        # substituted nets feed all loads of the base net that they replace
-        for base_net, net, _ in self.substitutions:
-            loads = self.base.loads.get(base_net, [])
-            points = [self.positions[name] for name, _ in loads if name in self.positions]
-            result = self.realize(net, median(points) if points else None)
-            for name, pin in loads:
-                self.rewire(name, pin, result)
-
-        # changed registers
-        for name in sorted(flops_new & flops_base):
-            keys = [("next", name), ("clear", name), ("preset", name)]
-            if all(base_sinks[key] == new_sinks[key] or key in self.fixed for key in keys):
-                continue
-            self.changed_registers.append(name)
-            new_master, new_pins = new.cells[name]
-            base_master, base_pins = base.cells[name]
-            point = self.positions.get(name)
-            wanted = self.scan_twin(new_master) or new_master
-            if self.family(base_master) not in (self.family(wanted), self.family(new_master)):
-                self.replaced[name] = wanted
-                base_pins = {}
-            for pin in self.functional_pins(self.models[new_master]):
-                net = new_pins.get(pin)
-                if net is None:
-                    continue
-                if pin in base_pins and self.base_values.get(base_pins[pin]) == self.new_values.get(net):
-                    continue
-                self.rewire(name, pin, self.realize(net, point))
-
-        # latches, clock gates and macros
-        for key, signature in new_sinks.items():
-            if key[0] != "pin" or base_sinks.get(key) == signature or key in self.fixed:
-                continue
-            _, name, pin = key
-            self.rewire(name, pin, self.realize(new.cells[name][1][pin], self.positions.get(name)))
-
-        # outputs, through the base's output buffer
-        for key, signature in new_sinks.items():
-            if key[0] != "port" or base_sinks.get(key) == signature or key in self.fixed:
-                continue
-            port = key[1]
-            driver = base.driver.get(port)
-            if not driver or not driver[0] or not self.models[base.cells[driver[0]][0]].identity:
-                raise ValueError(f"output {port} changes and has no buffer in the base to take the new value")
-            buffer_name = driver[0]
-            buffer_model = self.models[base.cells[buffer_name][0]]
-            point = self.port_positions.get(port)
-            self.rewire(buffer_name, buffer_model.inputs[0], self.realize(port, point))
-
-        # removed registers leave the scan chain to their scan data source
-        for name in self.removed_registers:
-            self.deleted.add(name)
-            master, pins = base.cells[name]
-            if "SCD" not in pins:
-                continue
-            for output_pin in self.models[master].outputs:
-                for load, load_pin in self.scan_loads(pins.get(output_pin)):
-                    self.rewire(load, load_pin, pins["SCD"])
-
-    def scan_loads(self, net):
-        """The scan inputs that a flop's output feeds, directly or through buffers that serve scan alone."""
-        found = []
-        for name, pin in self.base.loads.get(net, []):
-            if not name:
-                raise ValueError(f"a removed register drives port {pin}, which the patch cannot rewire")
-            master, pins = self.base.cells[name]
-            model = self.models[master]
-            if pin == "SCD":
-                found.append((name, pin))
-            elif model.identity:
-                loads = self.base.loads.get(pins.get(next(iter(model.outputs))), [])
-                if loads and all(load_pin == "SCD" or (not load and load_pin.startswith("scan_out"))
-                                 for load, load_pin in loads):
-                    found.append((name, pin))
-        return found
 
     # placement of the new cells
 
@@ -1020,8 +758,8 @@ class Patch:
         stays with the logic that it reads and its long wires, if any, are its outputs, which the timing
         repair buffers. A new register goes beside the logic that computes its next state, since the
         path into a field that the host writes is a crossing with a bound of its own, and what only new
-        registers drive comes last. A base cell counts three times, so that a gate that reads both the base
-        and a new register stays with the base logic."""
+        registers drive goes beside its loads. A base cell counts three times, so that a gate that reads both
+        the base and a new register stays with the base logic."""
         driver_of = {}
         for name, (master, pins) in self.cells.items():
             for pin in self.models[master].outputs:
@@ -1092,6 +830,26 @@ class Patch:
                 registers = set()
             self.place.update(wave)
             pending = [name for name in pending if name not in wave]
+        for name, peer in self.beside.items():
+            self.place[name] = self.positions[peer]
+
+        # Gates that read new registers alone then move to the cells that they feed, so that a field read
+        # far away crosses the die once, on its register's own output.
+        loads = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            for pin in self.models[master].inputs:
+                if pin in pins:
+                    loads[pins[pin]].append(name)
+        for (name, pin), net in self.connections.items():
+            loads[net].append(name)
+        for _ in range(4):
+            for name in sorted(late - set(self.new_registers)):
+                master, pins = self.cells[name]
+                points = [self.place.get(load) or self.positions.get(load) for pin in self.models[master].outputs
+                          if pin in pins for load in loads.get(pins[pin], [])]
+                points = [point for point in points if point]
+                if points:
+                    self.place[name] = median(points)
 
     @staticmethod
     def is_reset(model, pin):
@@ -1141,11 +899,10 @@ class Patch:
     def hook_registers(self):
         """Clock leaf, scan enable and scan data of each new register, from the nearest register of its clock."""
         peers = defaultdict(list)
-        for name, (master, pins) in self.new.cells.items():
+        for name, (master, pins) in self.base.cells.items():
             model = self.models[master]
-            if model.kind == "flop" and name in self.base.cells:
-                clock_pin = next(iter(model.clocks))
-                peers[pins.get(clock_pin)].append(name)
+            if model.kind == "flop" and model.clocks:
+                peers[self.clock_root(self.base, pins.get(next(iter(model.clocks))))].append(name)
         groups = defaultdict(list)
         # Each leaf takes at most LEAF_SHARE new registers: six on one leaf raised the slew at its
         # clock pins to 176 ps at tt, over the 150 ps limit, and two on one leaf still gave 149 ps.
@@ -1155,13 +912,17 @@ class Patch:
             model = self.models[master]
             clock_pin = next(iter(model.clocks))
             scan = "SCE" in self.models[self.cells[name][0]].inputs
-            candidates = [peer for peer in peers.get(pins.get(clock_pin), [])
+            candidates = [peer for peer in peers.get(self.clock_root(self.new, pins.get(clock_pin)), [])
                           if peer in self.positions and (not scan or "SCE" in self.base.cells[peer][1])]
             if not candidates:
                 raise ValueError(f"no register of the base shares the clock of {name}")
             candidates.sort(key=lambda other: distance(self.positions[other], self.place[name]))
             leaf_of = lambda other: self.base.cells[other][1][next(iter(self.models[self.base.cells[other][0]].clocks))]
             peer = next((other for other in candidates if taken[leaf_of(other)] < LEAF_SHARE), candidates[0])
+            if name in self.beside:
+                peer = self.beside[name]
+                if taken[leaf_of(peer)] >= LEAF_SHARE:
+                    raise ValueError(f"the clock leaf of {peer} has its share of new registers before {name}")
             peer_pins = self.base.cells[peer][1]
             base_clock_pin = next(iter(self.models[self.base.cells[peer][0]].clocks))
             self.cells[name][1][clock_pin] = peer_pins[base_clock_pin]
@@ -1217,12 +978,6 @@ class Patch:
             old = base.cells[name][1].get(pin)
             if old is not None:
                 taken[old] += 1
-        for name in self.replaced:
-            master, pins = base.cells[name]
-            kept = set(self.models[self.replaced[name]].inputs)
-            for pin, net in pins.items():
-                if pin not in kept and pin in self.models[master].inputs:
-                    taken[net] += 1
         added = defaultdict(int)
         for _, pins in self.cells.values():
             for net in pins.values():
@@ -1242,7 +997,6 @@ class Patch:
 
         pending = [base.cells[name][1].get(pin) for name, pin in self.connections if name in base.cells]
         pending += [net for name in self.deleted for net in base.cells[name][1].values()]
-        pending += [net for name in self.replaced for net in base.cells[name][1].values()]
         while pending:
             net = pending.pop()
             if net is None or live(net):
@@ -1267,12 +1021,6 @@ class Patch:
         patched.outputs = self.base.outputs
         patched.cells = {name: (master, dict(pins)) for name, (master, pins) in self.base.cells.items()
                          if name not in self.deleted}
-        for name, master in self.replaced.items():
-            kept = set(self.models[master].inputs) | set(self.models[master].outputs)
-            old_master, pins = patched.cells[name]
-            old_model = self.models[old_master]
-            patched.cells[name] = (master, {pin: net for pin, net in pins.items()
-                                            if pin in kept and pin not in self.functional_pins(old_model)})
         for name, (master, pins) in self.cells.items():
             patched.cells[name] = (master, dict(pins))
         for (name, pin), net in self.connections.items():
@@ -1289,6 +1037,11 @@ class Patch:
     # output
 
     def write(self, path):
+        # A netlist reader refuses a cell and a net of one name.
+        nets = self.nets | set(self.base.driver) | set(self.base.loads)
+        clashes = sorted(name for name in self.cells if name in nets)
+        if clashes:
+            raise ValueError(f"new cells share their names with nets: {', '.join(clashes[:4])}")
         with open(path, "w") as out:
             out.write("# edits of the functional ECO, written by scripts/eco_patch.py\n")
             for net in sorted(self.nets):
@@ -1296,8 +1049,6 @@ class Patch:
             for name, (master, pins) in sorted(self.cells.items()):
                 x, y = self.place[name]
                 out.write(f"cell {name} {master} {x:.3f} {y:.3f}\n")
-            for name, master in sorted(self.replaced.items()):
-                out.write(f"replace {name} {master}\n")
             for name, (master, pins) in sorted(self.cells.items()):
                 for pin, net in sorted(pins.items()):
                     out.write(f"connect {name} {pin} {net}\n")
@@ -1307,12 +1058,170 @@ class Patch:
                 out.write(f"delete {name}\n")
 
 
+class Joins:
+    """What a join script sees: queries of the base netlist, the units and the gates that join them. Nets are
+    the database's names, and a query that finds nothing, or more than one answer, stops the patch."""
+
+    def __init__(self, base, models, values, unit_paths, target):
+        self.base = base
+        self.models = models
+        self.values = values
+        self.unit_paths = unit_paths
+        self.target = target
+        self.mask = MASK
+        self.cells = {}
+        self.rewires = {}
+        self.besides = {}
+        self.by_signature = defaultdict(list)
+        for net in base.driver:
+            if net in values:
+                self.by_signature[values[net]].append(net)
+        self.registers = defaultdict(list)
+        for name, (master, _) in base.cells.items():
+            if models[master].kind == "flop":
+                self.registers[name.split("$")[0]].append(name)
+
+    def register(self, name):
+        found = self.registers.get(odb_name(name), [])
+        if len(found) != 1:
+            raise ValueError(f"join: {len(found)} registers of the base are named {name}")
+        return found[0]
+
+    def pin(self, register, pin):
+        """The base net on one pin of a register."""
+        name = self.register(register)
+        net = self.base.cells[name][1].get(pin)
+        if net is None:
+            raise ValueError(f"join: {name} has no pin {pin}")
+        return net
+
+    def q(self, register):
+        return self.pin(register, "Q")
+
+    def value(self, net):
+        return self.values[net]
+
+    def find(self, value, label):
+        """The base net that carries a function of register outputs, given as its signature."""
+        found = sorted(self.by_signature.get(value, []))
+        if not found:
+            raise ValueError(f"join: no base net carries {label}")
+        return found[0]
+
+    def port(self, name):
+        if name not in self.base.inputs:
+            raise ValueError(f"join: no input port {name}")
+        return name
+
+    def gate(self, name, master, **pins):
+        """A join gate join_gate_NAME; its output pin, the first output of the cell, drives the net join_NAME."""
+        model = self.models.get(master)
+        if model is None:
+            raise ValueError(f"join: no Liberty model for {master}")
+        output = next(iter(model.outputs))
+        net = f"join_{name}"
+        self.cells[f"join_gate_{name}"] = (master, {**pins, output: net})
+        return net
+
+    def drive(self, register_or_cell, pin, net):
+        """A base cell's pin takes a new net."""
+        name = register_or_cell if register_or_cell in self.base.cells else self.register(register_or_cell)
+        if pin not in self.base.cells[name][1]:
+            raise ValueError(f"join: {name} has no pin {pin}")
+        self.rewires[(name, pin)] = net
+
+    def move_loads(self, old, net):
+        """Every load of a base net takes a new one instead."""
+        loads = self.base.loads.get(old, [])
+        if not loads or any(not name for name, _ in loads):
+            raise ValueError(f"join: {old} has no loads or drives a port")
+        for name, pin in loads:
+            self.rewires[(name, pin)] = net
+
+    def shared_inputs(self, registers, leave_out=()):
+        """Nets that feed the next-state gate of every one of the registers, through buffers."""
+        common = None
+        for register in registers:
+            net = self.pin(register, "D")
+            net = self.through_buffers(net)
+            master, pins = self.base.cells[self.base.driver[net][0]]
+            model = self.models[master]
+            inputs = {self.through_buffers(pins[pin]) for pin in model.inputs if pin in pins}
+            common = inputs if common is None else common & inputs
+        return sorted(common - {self.through_buffers(net) for net in leave_out})
+
+    def through_buffers(self, net):
+        while True:
+            driver = self.base.driver.get(net)
+            if not driver or not driver[0]:
+                return net
+            master, pins = self.base.cells[driver[0]]
+            model = self.models[master]
+            if not model.identity:
+                return net
+            net = pins[model.inputs[0]]
+
+    def unit(self, module, instance, **ports):
+        """The cells of one unit's netlist under its instance name, its inputs bound to the given nets (a bus
+        from its highest bit down). Its registers take the names that they have in the target netlist, and the
+        result maps each output to its nets, also from the highest bit down."""
+        unit = Netlist(self.unit_paths[module])
+        unit.connect(self.models)
+        bound = {}
+        for port, nets in ports.items():
+            nets = nets if isinstance(nets, list) else [nets]
+            bits = unit.bits(port)
+            if len(bits) != len(nets):
+                raise ValueError(f"join: {module}.{port} has {len(bits)} bits, given {len(nets)}")
+            bound.update(zip(bits, nets))
+        unbound = [bit for bit in unit.inputs if bit not in bound and unit.loads.get(bit)]
+        if unbound:
+            raise ValueError(f"join: {module} inputs {', '.join(unbound[:4])} are not bound")
+        local = lambda net: bound.get(net) or (net if net.startswith("1'b") else odb_name(f"{instance}.{net}"))
+        for name, (master, pins) in unit.cells.items():
+            cell = f"{instance}.{name}"
+            if self.models[master].kind == "flop":
+                cell = self.target_register(f"{odb_name(instance)}.{name.split('$')[0]}")
+            self.cells[cell] = (master, {pin: local(net) for pin, net in pins.items()})
+        outputs = defaultdict(list)
+        for bit in unit.outputs:
+            outputs[re.sub(r"\[\d+\]$", "", bit)].append(local(bit))
+        return {port: list(reversed(nets)) for port, nets in outputs.items()}
+
+    def beside(self, unit_register, register):
+        """A new register takes the clock leaf of a base register and its place."""
+        self.besides[self.target_register(odb_name(unit_register))] = self.register(register)
+
+    def target_register(self, name):
+        found = [cell for cell in self.target.cells if cell.split("$")[0] == name]
+        if len(found) != 1:
+            raise ValueError(f"join: {len(found)} registers of the target netlist are named {name}")
+        return found[0]
+
+    def joined(self):
+        """The base netlist with the units, the join gates and the new connections."""
+        netlist = Netlist()
+        netlist.path = "the joined netlist"
+        netlist.inputs = self.base.inputs
+        netlist.outputs = self.base.outputs
+        netlist.cells = {name: (master, dict(pins)) for name, (master, pins) in self.base.cells.items()}
+        for name, cell in self.cells.items():
+            if name in netlist.cells:
+                raise ValueError(f"join: cell {name} is in the base already")
+            netlist.cells[name] = cell
+        for (name, pin), net in self.rewires.items():
+            netlist.cells[name][1][pin] = net
+        return netlist
+
+
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="netlist of the routed base design")
     parser.add_argument("--base-def", required=True, help="DEF of the routed base design, for cell positions")
-    parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
+    parser.add_argument("--target", required=True, help="netlist synthesized from the whole changed RTL")
+    parser.add_argument("--units", nargs="+", required=True, help="unit netlists, as MODULE=PATH")
+    parser.add_argument("--joins", required=True, help="Python script with join(eco), which places the units")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the flow's settings, for scan_skip_pattern")
     parser.add_argument("--held", nargs="*", default=[], help="inputs held constant, as NAME=0 or NAME=1")
@@ -1328,28 +1237,41 @@ def main():
     for pair in args.held:
         name, value = pair.split("=")
         held[name] = int(value)
+    unit_paths = dict(pair.split("=", 1) for pair in args.units)
 
     try:
         base = Netlist(args.base)
-        new = Netlist(args.new)
-        masters = {master for netlist in (base, new) for master, _ in netlist.cells.values()}
+        target = Netlist(args.target)
+        units = [Netlist(path) for path in unit_paths.values()]
+        masters = {master for netlist in [base, target] + units for master, _ in netlist.cells.values()}
         masters |= {"sky130_fd_sc_hd__inv_1", "sky130_fd_sc_hd__conb_1"}
+        masters |= set(re.findall(r"sky130_fd_sc_hd__\w+", open(args.joins).read()))
         masters |= {master.replace("sky130_fd_sc_hd__", "sky130_fd_sc_hd__s", 1) for master in masters
                     if re.match(r"sky130_fd_sc_hd__e?df", master)}
         # Fill and tap cells have no Liberty model and no signal pins.
-        physical = {master for netlist in (base, new) for master, pins in netlist.cells.values() if not pins}
+        physical = {master for netlist in (base, target) for master, pins in netlist.cells.values() if not pins}
         models = read_liberty(args.liberty, masters, physical)
         base.connect(models)
-        new.connect(models)
-        print(f"eco patch: base {len(base.cells)} cells, new {len(new.cells)} cells")
+        target.connect(models)
+        print(f"eco patch: base {len(base.cells)} cells, target {len(target.cells)} cells")
         base_values = simulate(base, models, held)
-        new_values = simulate(new, models, held)
-        base_sinks = sinks(base, models, base_values, args.dropped)
-        new_sinks = sinks(new, models, new_values, args.dropped)
+        target_values = simulate(target, models, held)
+        target_sinks = sinks(target, models, target_values, args.dropped)
+
+        joins = Joins(base, models, base_values, unit_paths, target)
+        script = {}
+        exec(compile(open(args.joins).read(), args.joins, "exec"), script)
+        script["join"](joins)
+        joined = joins.joined()
+        joined.connect(models)
+        joined_values = simulate(joined, models, held)
+
         positions, ports = read_positions(args.base_def)
-        patch = Patch(base, new, models, base_values, new_values, positions, ports, settings)
-        patch.substitute(base_sinks, new_sinks)
-        patch.patch(base_sinks, new_sinks)
+        patch = Patch(base, joined, models, base_values, joined_values, positions, ports, settings)
+        patch.beside = joins.besides
+        patch.add_registers()
+        for (name, pin), net in sorted(joins.rewires.items()):
+            patch.rewire(name, pin, patch.realize(net, positions.get(name)))
         patch.estimate_places()
         for _ in range(3):
             if not patch.refine_choices():
@@ -1357,25 +1279,28 @@ def main():
             patch.estimate_places()
         patch.hook_registers()
         patch.sweep()
-        checked = patch.verify(new_sinks, held, args.dropped)
+        checked = patch.verify(target_sinks, held, args.dropped)
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"eco patch: fail: {error}")
 
-    patch.write(args.edits)
+    try:
+        patch.write(args.edits)
+    except ValueError as error:
+        sys.exit(f"eco patch: fail: {error}")
     logic = [name for name in patch.cells if name not in patch.new_registers]
     print(f"eco patch: {len(patch.new_registers)} new registers: {' '.join(patch.new_registers)}")
-    print(f"eco patch: {len(patch.changed_registers)} registers with a new next state: "
-          f"{' '.join(patch.changed_registers)}")
-    print(f"eco patch: {len(patch.removed_registers)} registers removed: {' '.join(patch.removed_registers)}")
-    print(f"eco patch: {len(logic)} gates copied ({len(patch.inverted)} inverters for complements), "
-          f"{len(patch.reused)} nets of the new netlist taken from the base")
-    for base_net, net, count in patch.substitutions:
-        print(f"eco patch: base net {base_net} takes the new value of {net}, which puts {count} sinks right")
-    print(f"eco patch: {len(patch.replaced)} registers replaced, {len(patch.connections)} base pins rewired, "
-          f"{len(patch.deleted)} base cells deleted")
+    print(f"eco patch: {len(logic)} gates added ({len(patch.inverted)} inverters for complements), "
+          f"{len(patch.reused)} nets of the units taken from the base")
+    for unit in sorted({name.rsplit(".", 1)[0] for name in logic if name.startswith("eco_u_")}):
+        count = sum(1 for name in logic if name.rsplit(".", 1)[0] == unit)
+        flops = sum(1 for name in patch.new_registers if name.startswith(unit[4:] + "."))
+        print(f"eco patch: unit {unit[4:]}: {count} gates and {flops} flops")
+    joined_gates = sorted(name for name in logic if not name.startswith("eco_u_"))
+    print(f"eco patch: {len(joined_gates)} join gates: {' '.join(joined_gates)}")
+    print(f"eco patch: {len(patch.connections)} base pins rewired, {len(patch.deleted)} base cells deleted")
     for root, anchor, order in patch.stitches:
         print(f"eco patch: scan: {len(order)} flops on {root} go in before {anchor}")
-    print(f"eco patch: the patched base equals the new netlist at all {checked} register, macro and output "
+    print(f"eco patch: the patched base equals the target netlist at all {checked} register, macro and output "
           f"inputs in simulation")
     print(f"eco patch: {len(patch.cells)} cells to add, edits in {args.edits}")
 

@@ -15,8 +15,8 @@ gds = "$eco/layout/final.gds"
 [frozen]
 start = "$eco/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.history_ratio*", "u_regs.history_rejects*"]
-reason = "the change order's 11 new registers (the history ratio field and the history reject count) are clocked from the nearest eng_clk leaves of the existing tree"
+except = ["u_regs.u_history_fields.*", "u_intake.u_checker.u_history_rule.*"]
+reason = "the change order's 12 new registers (the history ratio field and the history reject count in the register file, and the history rule's result beside the amplitude compares) are clocked from eng_clk leaves of the existing tree, one new register per leaf"
 
 [[goal]]
 figure = "cells_added"
