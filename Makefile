@@ -286,7 +286,8 @@ ci: floorplan-check-bad utilization-bad model-check
 	status=0; \
 	{ taskset -c $(CI_CPUS) $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 \
 		--out $(CI_SIGNOFF)/function && \
-	  $(MAKE) CPUS=$(CI_CPUS) lane-checks rq-guard-proof rq-guard-proof-bad eco-bench eco-model-check; } \
+	  $(MAKE) CPUS=$(CI_CPUS) lane-checks rq-guard-proof rq-guard-proof-bad eco-bench eco-bench-stale \
+		eco-model-check; } \
 		> $(CI_LOG)/function.log 2>&1 & function=$$!; \
 	$(MAKE) gds picture layout-picture early floorplan-check utilization || status=1; \
 	wait $$function || status=1; \

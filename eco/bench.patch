@@ -1,23 +1,31 @@
-diff -ruN -x pbr_tb_history.svh a/tb/foreshore_pbr_tb.sv b/tb/foreshore_pbr_tb.sv
+diff -ruN -x pbr_tb_history.svh -x pbr_tb_history_burst.svh a/tb/foreshore_pbr_tb.sv b/tb/foreshore_pbr_tb.sv
 --- a/tb/foreshore_pbr_tb.sv
 +++ b/tb/foreshore_pbr_tb.sv
-@@ -90,6 +90,7 @@
+@@ -90,6 +90,8 @@
    `include "pbr_tb_tone.svh"
    `include "pbr_tb_case.svh"
    `include "pbr_tb_host.svh"
 +  `include "pbr_tb_history.svh"
++  `include "pbr_tb_history_burst.svh"
    `include "pbr_tb_reset.svh"
    `include "pbr_tb_first_cycle.svh"
  
-@@ -159,6 +160,7 @@
+@@ -159,6 +161,14 @@
      if (test_name == "host") begin
        tests_claimed++;
        test_host();
-+      if (case_name != test_name) test_history();
++
++      // The burst goes ahead of the history case, because a faulty rule can
++      // stall the history case until the watchdog ends the run.
++      if (case_name != test_name) begin
++        test_history_burst("history_burst");
++        history_engine_reset("history burst");
++        test_history();
++      end
        finish_bench();
      end
    end
-diff -ruN -x pbr_tb_history.svh a/tb/pbr_tb_case.svh b/tb/pbr_tb_case.svh
+diff -ruN -x pbr_tb_history.svh -x pbr_tb_history_burst.svh a/tb/pbr_tb_case.svh b/tb/pbr_tb_case.svh
 --- a/tb/pbr_tb_case.svh
 +++ b/tb/pbr_tb_case.svh
 @@ -18,6 +18,8 @@
@@ -48,7 +56,7 @@ diff -ruN -x pbr_tb_history.svh a/tb/pbr_tb_case.svh b/tb/pbr_tb_case.svh
      reg_check(REG_STATUS, expected, 32'hFFFF_FFFF, {name, " final STATUS"});
      irq_expected = ((headers > 0) ? IRQ_DONE : 32'h0) | ((case_words_of(WORD_REJECT) > 0) ? IRQ_REJECT : 32'h0) |
                     ((case_words_of(WORD_ABORT) > 0) ? IRQ_ABORT : 32'h0);
-diff -ruN -x pbr_tb_history.svh a/tb/pbr_tb_pkg.sv b/tb/pbr_tb_pkg.sv
+diff -ruN -x pbr_tb_history.svh -x pbr_tb_history_burst.svh a/tb/pbr_tb_pkg.sv b/tb/pbr_tb_pkg.sv
 --- a/tb/pbr_tb_pkg.sv
 +++ b/tb/pbr_tb_pkg.sv
 @@ -228,7 +228,7 @@

@@ -23,7 +23,7 @@ bench["files"] = moved(bench["files"])
 bench["inc"] = moved(bench["inc"])
 bench["data"] = moved(bench["data"])
 
-# The host run goes on with the history case, which keeps the runs at twelve.
+# The host run goes on with the history burst and the history case, which keeps the runs at twelve.
 runs = []
 for run in bench["plusargs"]:
     if run == "+test=host":

@@ -37,7 +37,7 @@ ECO_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv
 ECO_SOURCES = $$($(ECO_FILES))
 ECO_SOURCE_FILES = $(shell $(ECO_FILES) 2>/dev/null)
 
-.PHONY: eco-source eco-bench eco-model-check eco-change eco-final eco-equivalence \
+.PHONY: eco-source eco-bench eco-bench-stale eco-model-check eco-change eco-final eco-equivalence \
 	eco-equivalence-bad eco-proof-final eco-proof-changed eco-counts eco-scan-sim
 
 # Patched copy of the base revision's RTL, bench, model and cases. It is built beside the copy and
@@ -83,6 +83,34 @@ eco-bench: eco-source
 		fi; \
 	done < $(ECO_BENCH)/runs.txt; \
 	exit $$status
+
+# The history burst on a copy whose verdict takes the history rule's result of the tone before. The burst
+# is part of the host run, ahead of the history case, and the target passes only when that run fails with
+# wrong REJECT words between the burst's first and last lines.
+ECO_STALE = $(ECO_BUILD)/stale
+ECO_STALE_LOG = $(ECO_STALE)/bench/host.log
+ECO_STALE_BURST = $(ECO_STALE)/bench/history_burst.log
+
+eco-bench-stale:
+	$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_STALE)
+	patch -p1 -s -F0 -d $(ECO_STALE)/source < eco/stale_rule.patch
+	@mkdir -p $(ECO_STALE)/bench
+	sources="$$($(ECO_SIM_SOURCES) $(ECO_STALE)/source/design.json)"; \
+	run="$$($(ECO_RUNS) $(ECO_STALE)/source/design.json | grep -e '^+test=host +case=history ')"; \
+	test -n "$$run" || { echo "eco-bench-stale: no host run with the history case"; exit 1; }; \
+	$(call SIMULATE,foreshore_pbr_tb,$(SRAM_MODELS) $$sources $$run +period_ns=10) \
+		> $(ECO_STALE_LOG) 2>&1 < /dev/null; \
+	sed -n '/^CHECK case  *history_burst: /,/^CHECK history_burst STATUS /p' $(ECO_STALE_LOG) > $(ECO_STALE_BURST); \
+	if grep -q "^BENCH FAIL" $(ECO_STALE_LOG) && \
+			grep -q "queue stream word [0-9]*: expected REJECT" $(ECO_STALE_BURST); then \
+		echo "eco-bench-stale: history_burst: fails on the stale rule"; \
+		grep -m 3 "queue stream word [0-9]*: expected REJECT" $(ECO_STALE_BURST); \
+		echo "$$(grep -c 'queue stream word' $(ECO_STALE_BURST)) wrong queue words and $$(grep -c 'ERROR' $(ECO_STALE_BURST)) errors in the burst"; \
+		grep "mismatches in test" $(ECO_STALE_LOG); \
+	else \
+		echo "eco-bench-stale: history_burst: did not fail on the stale rule"; \
+		tail -n 5 $(ECO_STALE_LOG); exit 1; \
+	fi
 
 # the patched model's self-test, which also replays every case of the ECO revision
 eco-model-check: eco-source
