@@ -97,9 +97,11 @@ only the rule is rejected like any other: ``rej_valid`` pulses, a REJECT word
 is queued, ``IRQ_STATUS.reject`` is set, the tone is not written and the
 procedure's rejected count grows.
 
-The rule is evaluated in the checker's compare stage (cycle 10 after the
-pop) together with the other tests, so ``rej_valid`` still rises in cycle 11,
-within the bound of 12 engine cycles after the pop.
+The rule is computed in cycle 9 after the pop, with the amplitude compares
+and from the same magnitudes, and its result is registered there. The
+verdict in cycle 10 takes the history reason from that register as it takes
+the amplitude reason, so ``rej_valid`` still rises in cycle 11, within the
+bound of 12 engine cycles after the pop.
 
 
 Registers and the REJECT word
@@ -204,57 +206,57 @@ testbench therefore stays on the base RTL.
 Implementation
 --------------
 
-The ECO revision adds 11 flops, all on ``eng_clk`` in ``pbr_regs``. These are
-the 3-bit code ``u_regs.history_ratio`` and the 8-bit count
-``u_regs.history_rejects``. The rule itself is combinational in the
-checker's compare stage, on registers that the base revision already has
-(``y_magnitude``, ``history_magnitude`` and the history's received bit). It
-tests ``|y - h| - 1 > L`` as the larger of ``y - h - 1`` and ``h - y - 1``
-against the limit, which is the same rule as the two bounds above (checked
-for every ``y``, ``h`` and code). The code then enters only at the last
-compare, which shortens the path from the ``AMP`` register. That path, and
-the one from the magnitudes, run from the checker to the intake's registers
-1.5 mm away on the base floorplan in the same cycle, so they bind the ECO's
-timing.
+The change adds two units and 12 flops, all on ``eng_clk``. The rule is the
+unit ``u_intake.u_checker.u_history_rule`` (``pbr_history_rule``), whose one
+register ``history_ratio_fail`` sits beside ``history_amplitude_fail``. The
+two fields are the unit ``u_regs.u_history_fields`` (``pbr_history_fields``)
+with the 3-bit code ``history_ratio`` and the 8-bit count
+``history_rejects``. The change order's "about 100 gates and 11 flops" is a
+size estimate. Its limits are 150 cells added and 300 moved, with the frozen
+macros, pins, grid and clock tree, so a 12th flop that takes the rule off the
+verdict cycle is within them.
 
-We keep the history reason in the intake's register of the channel reason,
-because the two never come together. The checker holds its channel check
-until the next tone, and that tells the two apart when the REJECT word is
-built. Bit 29 of the reject queue is already kept in the base netlist, so it
-needs no new flop.
+The rule forms each side as one sum of three terms, ``y + ~h + ~L``, which is
+``y - h - L - 2`` and is not negative exactly when ``M(y) > M(h) + T + 1``.
+The two sums run side by side. The first form, a difference followed by a
+compare against the limit, was too deep for one cycle at the slow corner
+once the unit was laid out. Every path into the rule's register is an
+ordinary one-cycle path, the one from ``AMP.history_ratio`` in the register
+file 1.5 mm away included.
+
+The other changes join the units to logic that the base revision already
+has:
 
 .. list-table::
    :header-rows: 1
 
    * - registers
      - change
-   * - ``u_regs.history_ratio[2:0]``, ``u_regs.history_rejects[7:0]``
-     - new
-   * - ``u_reg_bridge.hold_rdata`` bits 4 to 6 and 16 to 23
-     - the read data of ``AMP`` and ``STATUS``
    * - ``u_intake.write_accept``, ``u_intake.write_reject``,
-       ``u_intake.reject_reasons[0]``
-     - the history reason
-   * - ``u_result.rej_valid``, ``u_result.rej_path``,
-       ``u_result.rej_channel``
-     - ``rej_event`` includes the history reason
+       ``u_result.rej_valid``, ``u_result.rej_path``, ``u_result.rej_channel``
+     - the history reason joins the OR of the other reasons
+   * - ``u_intake.reject_reasons[0]``
+     - the history reason shares the register of the channel reason
    * - ``u_result.queue_words``, bits 29 and 30 of each entry
      - bit 29 is the history reason, bit 30 the channel reason alone
+   * - ``u_reg_bridge.hold_rdata`` bits 4 to 6 and 16 to 23
+     - the read data of ``AMP`` and ``STATUS``
 
-The counter takes its increment from the intake's registers in the write
-cycle (cycle 11), so the long wire from the intake to the register file
-starts at flops.
+We keep the history reason in the intake's register of the channel reason,
+because the two never come together. The checker holds its channel check
+until the next tone, and that tells the two apart when the REJECT word is
+built. Bit 29 of the reject queue is already kept in the base netlist, so it
+needs no new flop. The counter takes its increment from the intake's
+registers in the write cycle (cycle 11), so the long wire from the intake to
+the register file starts at flops.
 
-Synthesized on its own at the slow corner, the rule takes about 75 cells,
-and the two fields with their counter, clear and read paths take 40 to 50
-cells, 11 of them flops. With a few gates in the intake the change comes to
-about 130 cells, against the limit of 150. On bits 15:6 the rule took about
-110 cells, which is why it uses bits 14:7. These figures are estimates from
-synthesis of the rule alone. Copied from the synthesized ECO netlist, the
-cones that the base lacks come to 173 gates and the 11 flops, and the timing
-repair that closes the long path adds more. The ECO's own sign-off counts the
-cells that the layout adds and moves, and the run record gives the figures.
-
+On the routed base the ECO adds the units as synthesis builds them on their
+own, for area, and the join gates, and nothing else. ``eco/joins.py`` lists
+the joins, finds the base nets that they read by register name or by
+function, and places the rule's register on the clock leaf of
+``history_amplitude_fail``. A base cell whose function does not change stays
+as it is, and the repair on the new nets only sizes and buffers. The run
+record of the change order gives the cells of each part.
 
 Verification
 ------------
@@ -263,10 +265,24 @@ Verification
 simulator's four-state mode, and the ECO's sign-off configuration runs the
 same twelve runs in its bench check. They are the base testbench's runs,
 with its register tables updated for the two fields, and the host run goes
-on with the model case ``history`` (``eco/cases/history``), which the
-patched generator writes. That case has three procedures on one hop sequence
-and host accesses between its tones, which the testbench makes with the
-engine idle. It covers:
+on with two model cases that the patched generator writes, ``history_burst``
+and then ``history`` (``eco/cases``), with an engine reset between them.
+
+``history_burst`` streams two procedures of 288 tones at the intake's
+spacing of 11 engine cycles, with the sink always ready. In the second
+procedure the odd tones fail the rule and the even ones pass, so a verdict
+that takes the result of the tone before changes every REJECT word and the
+count. The host writes code 6 over code 3 after tone 143 of that procedure.
+The 18 tones that the write can meet (from 10 before to 7 after) are chosen
+so that both codes give the same verdict, and the testbench checks that the
+write met no tone outside them. Away from the write, only the code in force
+decides a tone. The case checks every REJECT word with bit 29,
+``rej_valid``, the HEADER counts, ``AMP`` read back, and
+``STATUS.history_rejects`` at 0 before and 144 after.
+
+``history`` has three procedures on one hop sequence and host accesses
+between its tones, which the testbench makes with the engine idle. It
+covers:
 
 - every code from 7 to 1, with a tone one step outside and one step inside
   the limit above and below its history, each outside tone rejected for
@@ -285,8 +301,12 @@ engine idle. It covers:
   against the base testbench's bound (one ``mdm_clk`` cycle and 16 engine
   cycles from the handshake, which holds 12 cycles after the pop).
 
-The host run fails on the base RTL (32 mismatches), which shows that the
-case reaches the rule. ``make eco-model-check`` runs the patched model's
-self-test. It adds the rule's limits for every code, the bounds of the rule
-at full precision, and the count and its clear, and it replays every case,
-``history`` included.
+The host run fails on the base RTL (11 mismatches in the burst, whose
+missing REJECT words then end the run), which shows that the cases reach the
+rule. ``make eco-bench-stale`` applies ``eco/stale_rule.patch``, in which the
+verdict takes the rule's result of the tone before, and passes only when the
+burst then fails with wrong REJECT words (143 of its 144). ``make
+eco-model-check`` runs the patched model's self-test. It adds the rule's
+limits for every code, the bounds of the rule at full precision, the count
+and its clear, the burst with the write at either end of its window, and a
+lagging rule that must change the REJECT words, and it replays every case.

@@ -291,3 +291,15 @@ Later changes of the architecture
      - LANES is 2, the count nearest the plan (106,165 placed cells). The
        miss is reported in the README.
      - runs 001 and 005
+   * - A4. The change order's rule was formed in the verdict cycle from the
+       magnitudes and had to reach the intake's and the result unit's
+       registers 1.5 mm away in the same cycle, where every other amplitude
+       test is registered a cycle earlier. Only rebuilt cones of base logic
+       closed that path, and the ECO added 321 cells against 150.
+     - high
+     - The rule is registered with the amplitude compares, a 12th flop of
+       the change order, and the verdict reads it from that register. The ECO
+       adds the rule and the fields as synthesized on their own and joins
+       them to existing nets, with a repair that only sizes and buffers.
+     - ``history_burst`` in the ECO bench (and ``make eco-bench-stale``,
+       which fails it on a rule that lags by one tone); run 019

@@ -213,6 +213,17 @@ deck's.
      - 112,110; ECO 112,400
      - 1.29
      - 59.5%; ECO 59.6%
+   * - 019 (ECO with the registered rule)
+     - 7f5c1d0
+     - ECO on the base of run 018 and its whole sign-off; every check passes, goals only on the pending row (144 cells added)
+     - +0.011
+     - 0.000
+     - +0.101
+     - 0
+     - deck 0
+     - ECO 112,254
+     - 1.29
+     - ECO 59.6%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
@@ -220,6 +231,6 @@ Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
 ``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
 ``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``,
-``017_eco_slew_margin.rst``, ``018_release.rst``. ``signoff.csv``
-is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 018) and holds the figures that
+``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``. ``signoff.csv``
+is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 019) and holds the figures that
 later sign-off runs are compared with.
