@@ -5,7 +5,6 @@ gates that join them to the routed netlist, checked against a synthesis of the w
 import argparse
 import fnmatch
 import hashlib
-import heapq
 import re
 import sys
 from collections import defaultdict
@@ -410,10 +409,8 @@ def simulate(netlist, models, held):
             waiting[name] -= 1
             if waiting[name] == 0:
                 ready.append(name)
-    order = []
     while ready:
         name = ready.pop()
-        order.append(name)
         master, pins = netlist.cells[name]
         model = models[master]
         environment = {pin: values.get(pins.get(pin, "1'b0"), 0) for pin in model.inputs}
@@ -432,7 +429,6 @@ def simulate(netlist, models, held):
     if unsettled:
         raise ValueError(f"{netlist.path}: {len(unsettled)} gates lie on loops or undriven paths, "
                          f"among them {unsettled[0]}")
-    netlist.order = {name: index for index, name in enumerate(order)}
     return values
 
 
@@ -550,7 +546,6 @@ class Patch:
         self.beside = {}
         self.stitches = []
         clock_nets = self.clock_nets(base)
-        self.clock = clock_nets
         self.by_signature = defaultdict(list)
         for net, (name, pin) in base.driver.items():
             if net in clock_nets or not base.loads.get(net) and name:
