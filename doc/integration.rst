@@ -315,7 +315,7 @@ lockup latch. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it.
      - flops per chain (run 015)
    * - 0 to 5
      - ``eng_clk``
-     - 3,114 each (chain 0 holds 3,125 in the change-order revision)
+     - 3,114 each (chain 1 holds 3,126 in the change-order revision)
    * - 6
      - ``hclk``
      - 103
@@ -387,13 +387,17 @@ and clock trees, and both keep the cell name ``foreshore_pbr``. At the ports
 the change order differs only in which tones are rejected and in the reason
 bits of the REJECT words. In the base revision the new fields read 0 and
 ignore writes, so software tells the revisions apart by writing a code to
-``AMP`` bits 6:4 and reading it back. The ECO revision has 11 more flops, all
-on existing ``eng_clk`` leaves, and they lengthen one engine scan chain by 11
-(chain 0, 3,125 flops, run 018). The ECO's timing, power and clock figures are within a few
-picoseconds and milliwatts of the base's (run 018), so the port budgets and
-insertion delays above hold for both. The exception is the clock slew at
-the leaves that take the new flops, one flop to a leaf: the worst is
-133.8 ps at tt against the base's 118.2 ps, within the 150 ps limit (run 018).
+``AMP`` bits 6:4 and reading it back. The ECO revision has 12 more flops, all
+on existing ``eng_clk`` leaves, one to a leaf, and they lengthen one engine
+scan chain by 12 (chain 1, 3,126 flops, run 020). Eleven are the two fields
+in the register file (``u_regs.u_history_fields``). The twelfth is the rule's
+result, ``u_intake.u_checker.u_history_rule.history_ratio_fail``, a register
+at the checker beside ``history_amplitude_fail``, which the verdict reads a
+cycle later. The ECO's timing, power and clock figures are within a few
+picoseconds and milliwatts of the base's (run 020), so the port budgets and
+insertion delays above hold for both. The exception is the clock slew at the
+leaves that take the new flops: the worst is 139.4 ps at tt against the
+base's 118.2 ps, within the 150 ps limit (run 020).
 
 The chip selects a revision by the views that it reads, with no change to
 its own netlist or floorplan. ``make signoff`` builds both, and the views of

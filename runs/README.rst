@@ -224,6 +224,17 @@ deck's.
      - ECO 112,254
      - 1.29
      - ECO 59.6%
+   * - 020 (release 1.1)
+     - 286be1a
+     - both revisions to GDS and whole sign-off; base PASS, ECO PASS (144 cells added, 3 moved)
+     - +0.011 (both)
+     - 0.000
+     - +0.101 (both)
+     - 0
+     - deck 0 (both)
+     - 112,110; ECO 112,254
+     - 1.29
+     - 59.5%; ECO 59.6%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
@@ -231,6 +242,6 @@ Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
 ``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
 ``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``,
-``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``. ``signoff.csv``
+``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``, ``020_release.rst``. ``signoff.csv``
 is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 019) and holds the figures that
 later sign-off runs are compared with.
