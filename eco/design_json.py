@@ -5,8 +5,7 @@ import pathlib
 import sys
 
 # The file is written in the first folder, and its paths name the second, where the copy ends up.
-FOLDER = sys.argv[1]
-SOURCE = sys.argv[2] if len(sys.argv) > 2 else FOLDER
+FOLDER, SOURCE = sys.argv[1:3]
 base = json.loads(pathlib.Path(FOLDER, "design.json").read_text())
 
 

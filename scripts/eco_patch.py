@@ -1055,13 +1055,15 @@ class Patch:
 
 class Joins:
     """What a join script sees: queries of the base netlist, the units and the gates that join them. Nets are
-    the database's names, and a query that finds nothing, or more than one answer, stops the patch."""
+    the database's names. A query that finds nothing stops the patch, and so does a register name that matches
+    more than one register; a function that several nets carry gives the first of them, and the patch later
+    takes the equal net nearest each reader."""
 
-    def __init__(self, base, models, values, unit_paths, target):
+    def __init__(self, base, models, values, units, target):
         self.base = base
         self.models = models
         self.values = values
-        self.unit_paths = unit_paths
+        self.units = units
         self.target = target
         self.mask = MASK
         self.cells = {}
@@ -1160,8 +1162,7 @@ class Joins:
         """The cells of one unit's netlist under its instance name, its inputs bound to the given nets (a bus
         from its highest bit down). Its registers take the names that they have in the target netlist, and the
         result maps each output to its nets, also from the highest bit down."""
-        unit = Netlist(self.unit_paths[module])
-        unit.connect(self.models)
+        unit = self.units[module]
         bound = {}
         for port, nets in ports.items():
             nets = nets if isinstance(nets, list) else [nets]
@@ -1237,8 +1238,8 @@ def main():
     try:
         base = Netlist(args.base)
         target = Netlist(args.target)
-        units = [Netlist(path) for path in unit_paths.values()]
-        masters = {master for netlist in [base, target] + units for master, _ in netlist.cells.values()}
+        units = {module: Netlist(path) for module, path in unit_paths.items()}
+        masters = {master for netlist in [base, target, *units.values()] for master, _ in netlist.cells.values()}
         masters |= {"sky130_fd_sc_hd__inv_1", "sky130_fd_sc_hd__conb_1"}
         masters |= set(re.findall(r"sky130_fd_sc_hd__\w+", open(args.joins).read()))
         masters |= {master.replace("sky130_fd_sc_hd__", "sky130_fd_sc_hd__s", 1) for master in masters
@@ -1248,12 +1249,14 @@ def main():
         models = read_liberty(args.liberty, masters, physical)
         base.connect(models)
         target.connect(models)
+        for unit in units.values():
+            unit.connect(models)
         print(f"eco patch: base {len(base.cells)} cells, target {len(target.cells)} cells")
         base_values = simulate(base, models, held)
         target_values = simulate(target, models, held)
         target_sinks = sinks(target, models, target_values, args.dropped)
 
-        joins = Joins(base, models, base_values, unit_paths, target)
+        joins = Joins(base, models, base_values, units, target)
         script = {}
         exec(compile(open(args.joins).read(), args.joins, "exec"), script)
         script["join"](joins)
@@ -1275,13 +1278,10 @@ def main():
         patch.hook_registers()
         patch.sweep()
         checked = patch.verify(target_sinks, held, args.dropped)
+        patch.write(args.edits)
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"eco patch: fail: {error}")
 
-    try:
-        patch.write(args.edits)
-    except ValueError as error:
-        sys.exit(f"eco patch: fail: {error}")
     logic = [name for name in patch.cells if name not in patch.new_registers]
     print(f"eco patch: {len(patch.new_registers)} new registers: {' '.join(patch.new_registers)}")
     print(f"eco patch: {len(logic)} gates added ({len(patch.inverted)} inverters for complements), "
