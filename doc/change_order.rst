@@ -266,7 +266,8 @@ simulator's four-state mode, and the ECO's sign-off configuration runs the
 same twelve runs in its bench check. They are the base testbench's runs,
 with its register tables updated for the two fields, and the host run goes
 on with two model cases that the patched generator writes, ``history_burst``
-and then ``history`` (``eco/cases``), with an engine reset between them.
+and then ``history`` (in ``tests/cases`` beside the base cases), with an
+engine reset between them.
 
 ``history_burst`` streams two procedures of 288 tones at the intake's
 spacing of 11 engine cycles, with the sink always ready. In the second

@@ -37,7 +37,7 @@ ECO_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv
 ECO_SOURCES = $$($(ECO_FILES))
 ECO_SOURCE_FILES = $(shell $(ECO_FILES) 2>/dev/null)
 
-.PHONY: eco-source eco-bench eco-bench-stale eco-model-check eco-change eco-final eco-equivalence \
+.PHONY: eco-source eco-cases eco-bench eco-bench-stale eco-model-check eco-change eco-final eco-equivalence \
 	eco-equivalence-bad eco-proof-final eco-proof-changed eco-counts eco-scan-sim
 
 # Patched copy of the base revision's RTL, bench, model and cases. It is built beside the copy and
@@ -52,7 +52,6 @@ eco-source:
 	cp -r tests/cases $(ECO_STAGING)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_STAGING) < $$patch || exit 1; done
 	cp eco/tb/*.svh $(ECO_STAGING)/tb/
-	cp -r eco/cases/* $(ECO_STAGING)/tests/cases/
 	python3 eco/design_json.py $(ECO_STAGING) $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	rsync -r --checksum --delete $(ECO_STAGING)/ $(ECO_SOURCE)/
@@ -60,6 +59,13 @@ eco-source:
 
 $(ECO_SOURCE_JSON): $(ECO_PATCHES) eco/design_json.py
 	$(MAKE) --no-print-directory eco-source
+
+# The change order's cases live in tests/cases beside the base's, and only the patched generator
+# writes them.
+ECO_CASES = history history_burst
+
+eco-cases: eco-source
+	python3 $(ECO_SOURCE)/model/gen_cases.py --out tests/cases $(ECO_CASES)
 
 # every run of the ECO bench on the patched RTL, four-state
 ECO_RUNS = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))'
