@@ -21,61 +21,82 @@ The rule
 
 The rule works on the magnitudes ``m(y)`` of the tone and ``m(h)`` of its
 history, as the specification defines them. Both are reduced to their bits
-14:7, and all of the arithmetic is on unsigned integers::
+15:8, and all of the arithmetic is on unsigned integers::
 
-    M(y) = (m(y) >> 7) mod 256,   M(h) = (m(h) >> 7) mod 256
+    M(y) = m(y) >> 8,   M(h) = m(h) >> 8
     k    = AMP.history_ratio          (1 to 7, and 0 turns the rule off)
     T    = M(h) >> (8 - k)
     fail when M(y) > M(h) + T + 1  or  M(y) < M(h) - T - 1
 
 The sums are formed in 10 bits, and ``M(h) - T - 1`` is compared as a signed
-number, so it can go below 0 without wrapping. The rule does not apply when
-``m(y)`` or ``m(h)`` is 32768 or more, which only products close to full
-scale reach (a magnitude is at most 49151).
+number, so it can go below 0 without wrapping. Bits 15:8 are all of a
+magnitude above the dropped bits, so the rule applies to every tone however
+strong.
 
-Code ``k`` stands for the fraction ``2^(k-8)`` of the history magnitude. The
-extra step in the limit covers the dropped bits. A tone is therefore
-rejected only when ``|m(y) - m(h)|`` is more than ``2^(k-8) * m(h)``, and it
-is always rejected when the difference is more than
-``2^(k-8) * m(h) + 255``. On a tone of magnitude 5000 that band is 5% wide,
-and on weak tones the rule is lenient rather than strict. Bits 14:7 keep the
-rule within the cells and the cycle that the change order allows.
+Code ``k`` stands for the fraction ``r = 2^(k-8)`` of the history magnitude,
+and the extra step in the limit covers the dropped bits. A tone is rejected
+only when ``|m(y) - m(h)|`` is more than ``r * m(h)``, and it is always
+rejected when the difference is more than ``r * m(h) + 511``. Both bounds
+follow from ``m = 256 * M + e`` with ``0 <= e <= 255``, and from
+``T <= r * M(h)`` and ``T + 1 >= r * (M(h) + 1)``, which hold for the floor
+of a shift::
+
+    fail above:  m(y) - m(h)    >= 256 * (M(h) + T + 2) - (256 * M(h) + 255)
+                                >  256 * (T + 1)  >=  r * 256 * (M(h) + 1)  >  r * m(h)
+    pass:        |m(y) - m(h)|  <= 256 * |M(y) - M(h)| + 255  <=  256 * T + 511
+                                <= r * 256 * M(h) + 511  <=  r * m(h) + 511
+
+A failure below gives the same bound on ``m(h) - m(y)``. The band of 511 is
+10% of a history of 5000 and 1.4% of one of 36000, so the rule is lenient on
+weak tones and close to exact on strong ones. Bits 15:8 keep the rule within
+the cells and the cycle that the change order allows.
 
 .. list-table::
    :header-rows: 1
 
    * - code ``k``
      - fraction of ``m(h)``
-     - ``T + 1`` for ``m(h) = 5000`` (``M(h) = 39``)
+     - ``T + 1`` for ``m(h) = 5000`` (``M(h) = 19``)
+     - ``T + 1`` for ``m(h) = 36000`` (``M(h) = 140``)
    * - 0
      - rule off
+     -
      -
    * - 1
      - 1/128
      - 1
+     - 2
    * - 2
      - 1/64
      - 1
+     - 3
    * - 3
      - 1/32
-     - 2
+     - 1
+     - 5
    * - 4
      - 1/16
-     - 3
+     - 2
+     - 9
    * - 5
      - 1/8
-     - 5
+     - 3
+     - 18
    * - 6
      - 1/4
-     - 10
+     - 5
+     - 36
    * - 7
      - 1/2
-     - 20
+     - 10
+     - 71
 
 For example, with code 5 and a history magnitude of 5000 a tone fails when
-``M(y)`` is 33 or less or 45 or more. That is ``m(y)`` below 4352 or from
-5760 up, a departure of 13% below or 15% above. Codes 1 and 2 differ only on
-histories of 8192 and more.
+``M(y)`` is 15 or less or 23 or more. That is ``m(y)`` below 4096 or from
+5888 up, a departure of 18% below or above. With code 6 and a history of
+36000 a tone passes from 26624 to 45311, 26% below and 26% above, so a tone
+of 20000 fails. Codes 1 to 3 give the same limit on histories below 8192,
+and codes 1 and 2 differ only from 16384 up.
 
 The rule runs when ``CTRL.amp_check`` is set, the code is not 0, the tone's
 channel is 0 to 78, its quality is at least ``QUALITY.min`` and its history
@@ -291,8 +312,11 @@ covers:
 - the rule off with code 0 and with ``CTRL.amp_check`` clear;
 - no rule on a channel that the previous procedure did not receive or
   rejected, one of each in the second procedure and 140 tones in the third;
-- no rule on a tone of magnitude 36000 over a history of 20000, nor on a
-  tone of 12000 over a history of 34000;
+- tones of 32768 and more, each on a step of its own code with its
+  neighbors not received: a tone of 36000 on a history of 20000 under
+  code 7 and one of 20000 on a history of 36000 under code 6, both rejected
+  for history alone, and tones of 42160 on 34000 under code 6 and 42400 on
+  40000 under code 4, just within the ratio and accepted;
 - the history bit beside the amplitude, slope, hop and duplicate reasons,
   and a channel reject without it;
 - the count read at 0, 254, 255 and again at 255 after one more history
@@ -311,3 +335,10 @@ eco-model-check`` runs the patched model's self-test. It adds the rule's
 limits for every code, the bounds of the rule at full precision, the count
 and its clear, the burst with the write at either end of its window, and a
 lagging rule that must change the REJECT words, and it replays every case.
+The bounds are checked for every pair of magnitudes from 0 to 49152. The
+rule sees only ``M(y)`` and ``M(h)``, so each pair of them stands for a
+square of 256 by 256 pairs at full precision. On a square that fails the
+margin over ``r * m(h)`` is linear, and on one that passes the departure
+less ``r * m(h)`` is convex, so the corners of each square cover all of its
+pairs. A rule that leaves out magnitudes of 32768 and more must fail these
+bounds and change the REJECT words of ``history``.

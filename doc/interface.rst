@@ -207,6 +207,14 @@ and ignore writes.
 five result words are queued, ``reject`` when a REJECT word is queued, and
 ``abort`` when an ABORT word is queued.
 
+The fields reserved for the change order read 0 in this revision. The ECO
+revision uses them for its history rule: ``AMP`` bits 6:4 hold the rule's
+code, a write of 1 to ``AMP`` bit 7 clears the count, ``STATUS`` bits 23:16
+count the REJECT words that carry the rule's reason, and bit 29 of a REJECT
+word is that reason. The rule and the fields are given in the change order
+(Foreshore-PBR change order, sections The rule and Registers and the REJECT
+word).
+
 Memory windows
 ~~~~~~~~~~~~~~
 

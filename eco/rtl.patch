@@ -143,18 +143,18 @@ diff -ruN a/rtl/pbr_history_fields.sv b/rtl/pbr_history_fields.sv
 +endmodule
 diff -ruN a/rtl/pbr_history_rule.sv b/rtl/pbr_history_rule.sv
 --- a/rtl/pbr_history_rule.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/pbr_history_rule.sv	2026-12-25 08:53:52.301538051 +0000
-@@ -0,0 +1,46 @@
++++ b/rtl/pbr_history_rule.sv	2026-12-25 16:53:12.915771617 +0000
+@@ -0,0 +1,43 @@
 +// History rule of the change order
 +//
 +// A tone fails when its magnitude departs from its history's by more than
-+// the fraction that the code sets. Bits 14:7 of the two magnitudes are
++// the fraction that the code sets. Bits 15:8 of the two magnitudes are
 +// compared, and the result is registered with the checker's amplitude
 +// compares, so the verdict reads it from a flop.
 +module pbr_history_rule (
 +  input  logic        clk,
 +  /* verilator lint_off UNUSEDSIGNAL */
-+  // the rule reads bits 15:7 of each magnitude
++  // the rule reads bits 15:8 of each magnitude
 +  input  logic [15:0] y_magnitude,
 +  input  logic [15:0] history_magnitude,
 +  /* verilator lint_on UNUSEDSIGNAL */
@@ -162,29 +162,26 @@ diff -ruN a/rtl/pbr_history_rule.sv b/rtl/pbr_history_rule.sv
 +  output logic        history_ratio_fail
 +);
 +
-+  // Magnitudes of 32768 and more, which only products close to full scale
-+  // reach, are left out. The extra step in the limit covers the dropped low
-+  // bits, so a tone that is within the ratio at full precision is never
-+  // rejected. Each side is one sum of three terms, y + ~h + ~L = y - h - L - 2,
-+  // which is not negative when y lies above h + L + 1. The two sums run side
-+  // by side, since a difference followed by a compare was too deep for the
-+  // cycle at the slow corner.
++  // Eight bits hold the whole range of a magnitude, so no tone is left out.
++  // The extra step in the limit covers the dropped low bits, so a tone that
++  // is within the ratio at full precision is never rejected. Each side is
++  // y - h - L - 2 in 10 bits, one sum of three terms (y + ~h + ~L), which is
++  // not negative when y lies above h + L + 1. The two sums run side by side,
++  // since a difference followed by a compare was too deep for the cycle at
++  // the slow corner.
 +  logic [7:0] y_reduced;
 +  logic [7:0] history_reduced;
 +  logic [6:0] history_limit;
 +  logic [9:0] history_above;
 +  logic [9:0] history_below;
-+  logic       history_in_range;
 +  logic       history_outside;
 +
-+  assign y_reduced = y_magnitude[14:7];
-+  assign history_reduced = history_magnitude[14:7];
-+  assign history_limit = 7'((history_reduced >> 1) >> ~history_ratio);
-+  assign history_above = {2'b00, y_reduced} + {2'b11, ~history_reduced} + {3'b111, ~history_limit};
-+  assign history_below = {2'b00, history_reduced} + {2'b11, ~y_reduced} + {3'b111, ~history_limit};
-+  assign history_in_range = !y_magnitude[15] && !history_magnitude[15];
-+  assign history_outside = (history_ratio != 3'd0) && history_in_range
-+                        && (!history_above[9] || !history_below[9]);
++  assign y_reduced = y_magnitude[15:8];
++  assign history_reduced = history_magnitude[15:8];
++  assign history_limit = history_reduced[7:1] >> ~history_ratio;
++  assign history_above = 10'(y_reduced) - 10'(history_reduced) - 10'(history_limit) - 10'd2;
++  assign history_below = 10'(history_reduced) - 10'(y_reduced) - 10'(history_limit) - 10'd2;
++  assign history_outside = (history_ratio != 3'd0) && (!history_above[9] || !history_below[9]);
 +
 +  always_ff @(posedge clk) begin
 +    history_ratio_fail <= history_outside;
