@@ -303,3 +303,15 @@ Later changes of the architecture
        them to existing nets, with a repair that only sizes and buffers.
      - ``history_burst`` in the ECO bench (and ``make eco-bench-stale``,
        which fails it on a rule that lags by one tone); run 019
+   * - A5. The change order's rule compared bits 14:7 of the magnitudes and
+       left out every tone whose magnitude or history was 32768 or more, so
+       a relayed tone driven near full scale (36000 on a history of 20000)
+       was never rejected, under any code.
+     - high
+     - The rule compares bits 15:8, which hold every magnitude, and keeps
+       the extra step in its limit. No range is left out, a tone within the
+       ratio at full precision still passes, and the band of leniency grows
+       from 255 to 511.
+     - ``history`` in the ECO bench (36000 on 20000 and 20000 on 36000
+       rejected, two strong tones just within the ratio accepted); the ECO
+       model's self-test over every pair of magnitudes
