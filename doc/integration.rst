@@ -323,6 +323,16 @@ lockup latch. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it.
      - ``mdm_clk``
      - 656
 
+The block has four clock gates, each a sky130_fd_sc_hd__sdlclkp_4 inside
+``pbr_clock_gate``, all on ``eng_clk``. Each lane's gate
+(``u_music.g_lane[i].u_lane.u_clock_gate.u_cell``) is open in the MUSIC
+covariance, subspace and scan phases, the window's
+(``u_music.u_window.u_clock_gate.u_cell``) in the covariance phase, and the
+IFFT's (``u_ifft.u_clock_gate.u_cell``) while a transform is busy. Each gate's ``SCE`` takes ``scan_en`` straight from
+the port's buffer tree, so in shift every gate is open and every flop behind
+it shifts. ``scan_mode`` does not reach the gates. Every other flop has its
+load enable inside its scan flop (``sedfxtp``) and a free clock.
+
 ``scan_mode`` and ``scan_en`` must be 0 in mission mode. For shift both are
 1, and all three clocks run at 25 MHz. ``scan_mode`` takes every reset
 synchronizer out of the reset path, so the reset ports drive the domain
