@@ -191,10 +191,44 @@ gave 0.1 points at the routed T8. The layout's repair was tried at the
 placed and clock-tree stages: global placement without its repair passes
 came out 0.1 points larger after the tree, setup repair on failing paths
 alone the same, and ``repair_timing -recover_power 100`` after the tree
-changed no cell. The 17,328 buffers and inverters of run 020 are 5,500 of
-synthesis (inverters of its logic, and buffers of wide nets), 866 of the
-placed design's slew and load repair, and the rest timing repair, since
-setup at ss has 0.011 ns in hand.
+changed no cell.
+
+The 17,328 buffers and inverters of run 020, by the name that each step
+gives its cells, on the routed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - um2
+   * - timing repair's buffers and inverter pairs (``rebuffer``)
+     - 10,812
+     - 64,153
+   * - synthesis's own
+     - 4,354
+     - 18,454
+   * - logic rebuilt by timing repair (``remap``)
+     - 921
+     - 3,897
+   * - slew and load repair (``load_slew``, ``max_cap``)
+     - 506
+     - 3,167
+   * - hold repair
+     - 308
+     - 1,508
+   * - antenna repair
+     - 206
+     - 1,973
+   * - port buffers, ``scan_en`` and ``scan_mode`` trees
+     - 221
+     - 1,153
+
+Most of the repair's buffers drive the 394 wide nets that synthesis leaves
+to the layout (up to 352 data or enable pins on one net) or split late paths,
+since setup at ss has 0.011 ns in hand. Whether some of them serve the
+repair's own allowance for crosstalk, which no limit of the design asks for,
+was not examined.
 
 Not run
 -------
