@@ -142,12 +142,21 @@ $(ECO_UNITS)/%.v: $(ECO_SOURCE)/rtl/%.sv constraints/eco_units.sdc tools/synth_u
 		THREADS=$(THREADS) $(SYNTHESIZE) tools/synth_unit.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 	head -5 $(basename $@).cells.txt | tail -1
 
+# clock slew at each leaf of the base at tt, so that new registers go onto leaves with room
+ECO_LEAVES = $(ECO_BUILD)/patch/leaves.tsv
+$(ECO_LEAVES): $(ECO_BASE_DEF) flow/eco_leaves.tcl
+	@mkdir -p $(@D)
+	env MACRO_VIEWS=$(ECO_VIEWS) LEAVES_DEF=$(ECO_BASE_DEF) LEAVES_OUT=$@ $(TIMING_REPORT) flow/eco_leaves.tcl \
+		> $(@D)/leaves.log 2>&1 || { tail -20 $(@D)/leaves.log; exit 1; }
+	grep -h "eco leaves:" $(@D)/leaves.log
+
 # edit list: the units and the gates that join them to the base, checked against the whole changed RTL
-$(ECO_EDITS): $(ECO_NETLIST) $(ECO_UNIT_NETLISTS) eco/joins.py $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_patch.py
+$(ECO_EDITS): $(ECO_NETLIST) $(ECO_UNIT_NETLISTS) eco/joins.py $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_patch.py \
+		$(ECO_LEAVES)
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --base-def $(ECO_BASE_DEF) --target $(ECO_NETLIST) \
 		--units $(foreach unit,$(ECO_UNIT_NAMES),$(unit)=$(ECO_UNITS)/$(unit).v) --joins eco/joins.py \
-		--liberty $(CELL_LIBERTY) $(wildcard $(ECO_VIEWS)/*.lib) --settings flow/settings.tcl \
+		--liberty $(CELL_LIBERTY) $(wildcard $(ECO_VIEWS)/*.lib) --settings flow/settings.tcl --leaves $(ECO_LEAVES) \
 		--held $(EQ_HELD) --dropped $(EQ_DROPPED) --edits $@ \
 		> $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	cat $(@D)/patch.log

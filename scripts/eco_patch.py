@@ -13,6 +13,11 @@ from check_floorplan import read_settings
 
 # new registers that one clock leaf may take
 LEAF_SHARE = 1
+# Worst slew at a leaf's sinks, in ns at tt on the flow's nominal extraction, up to which the leaf takes a
+# new register. The sign-off reads about 1.35 times these figures. Leaf 429 of the base, at 0.077 here and
+# 0.104 at sign-off, reached 0.156 at sign-off with a new register 60 um from its flops, over the limit
+# of 0.150 (run 022).
+LEAF_SLEW = 0.068
 
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
@@ -533,6 +538,8 @@ class Patch:
         self.positions = positions
         self.port_positions = ports
         self.settings = settings
+        self.leaf_slews = {}
+        self.hooks = []
         self.cells = {}
         self.nets = set()
         self.connections = {}
@@ -907,19 +914,24 @@ class Patch:
             model = self.models[master]
             clock_pin = next(iter(model.clocks))
             scan = "SCE" in self.models[self.cells[name][0]].inputs
-            candidates = [peer for peer in peers.get(self.clock_root(self.new, pins.get(clock_pin)), [])
-                          if peer in self.positions and (not scan or "SCE" in self.base.cells[peer][1])]
-            if not candidates:
-                raise ValueError(f"no register of the base shares the clock of {name}")
-            candidates.sort(key=lambda other: distance(self.positions[other], self.place[name]))
             leaf_of = lambda other: self.base.cells[other][1][next(iter(self.models[self.base.cells[other][0]].clocks))]
+            candidates = [peer for peer in peers.get(self.clock_root(self.new, pins.get(clock_pin)), [])
+                          if peer in self.positions and (not scan or "SCE" in self.base.cells[peer][1])
+                          and (not self.leaf_slews or self.leaf_slews.get(leaf_of(peer), LEAF_SLEW + 1) <= LEAF_SLEW)]
+            if not candidates:
+                raise ValueError(f"no register of the base on a leaf with room shares the clock of {name}")
+            candidates.sort(key=lambda other: distance(self.positions[other], self.place[name]))
             peer = next((other for other in candidates if taken[leaf_of(other)] < LEAF_SHARE), candidates[0])
             if name in self.beside:
                 peer = self.beside[name]
                 if taken[leaf_of(peer)] >= LEAF_SHARE:
                     raise ValueError(f"the clock leaf of {peer} has its share of new registers before {name}")
+            else:
+                # The register stands among its leaf's flops, so that the leaf gains little wire.
+                self.place[name] = self.positions[peer]
             peer_pins = self.base.cells[peer][1]
             base_clock_pin = next(iter(self.models[self.base.cells[peer][0]].clocks))
+            self.hooks.append((name, peer_pins[base_clock_pin], self.leaf_slews.get(peer_pins[base_clock_pin])))
             self.cells[name][1][clock_pin] = peer_pins[base_clock_pin]
             taken[peer_pins[base_clock_pin]] += 1
             if "SCE" in self.models[self.cells[name][0]].inputs:
@@ -1223,6 +1235,7 @@ def main():
     parser.add_argument("--held", nargs="*", default=[], help="inputs held constant, as NAME=0 or NAME=1")
     parser.add_argument("--dropped", nargs="*", default=[], help="outputs left out of the comparison")
     parser.add_argument("--scan-near", default="", help="stitch new flops next to flops of this name pattern")
+    parser.add_argument("--leaves", help="table of the base's clock leaves and their slew, from flow/eco_leaves.tcl")
     parser.add_argument("--edits", required=True, help="edit list to write")
     args = parser.parse_args()
 
@@ -1267,6 +1280,10 @@ def main():
         positions, ports = read_positions(args.base_def)
         patch = Patch(base, joined, models, base_values, joined_values, positions, ports, settings)
         patch.beside = joins.besides
+        if args.leaves:
+            with open(args.leaves) as table:
+                rows = [line.rstrip("\n").split("\t") for line in table][1:]
+            patch.leaf_slews = {leaf: float(slew) for leaf, _, slew in rows}
         patch.add_registers()
         for (name, pin), net in sorted(joins.rewires.items()):
             patch.rewire(name, pin, patch.realize(net, positions.get(name)))
@@ -1293,6 +1310,8 @@ def main():
     joined_gates = sorted(name for name in logic if not name.startswith("eco_u_"))
     print(f"eco patch: {len(joined_gates)} join gates: {' '.join(joined_gates)}")
     print(f"eco patch: {len(patch.connections)} base pins rewired, {len(patch.deleted)} base cells deleted")
+    for name, leaf, slew in patch.hooks:
+        print(f"eco patch: clock: {name} on {leaf}" + (f", {slew:.4f} ns at tt before" if slew is not None else ""))
     for root, anchor, order in patch.stitches:
         print(f"eco patch: scan: {len(order)} flops on {root} go in before {anchor}")
     print(f"eco patch: the patched base equals the target netlist at all {checked} register, macro and output "
