@@ -246,6 +246,18 @@ deck's.
      - 114,419 (T8)
      - 1.24 (T8)
      - best 58.8% (T8)
+   * - 022 (release 1.2)
+     - 876bbee, change order 77da53d
+     - both revisions to GDS and whole sign-off; base PASS; the first change order failed clock slew
+       (156.17 ps), the second PASS (131 cells added, 5 moved)
+     - +0.011 (both)
+     - 0.000
+     - +0.101 (both)
+     - 0
+     - deck 0 (both)
+     - 112,110; ECO 112,241
+     - 1.29
+     - 59.5%; ECO 59.6%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
@@ -253,6 +265,6 @@ Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
 ``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
 ``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``,
-``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``, ``020_release.rst``, ``021_area_trials.rst``. ``signoff.csv``
-is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 019) and holds the figures that
+``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``, ``020_release.rst``, ``021_area_trials.rst``, ``022_release.rst``. ``signoff.csv``
+is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 022) and holds the figures that
 later sign-off runs are compared with.

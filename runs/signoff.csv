@@ -21,17 +21,17 @@ foreshore_pbr_eco,bench_lanes,2
 foreshore_pbr_eco,bench_procedure_cycles,32000
 foreshore_pbr_eco,bench_traffic_end_ns,1.38118e+06
 foreshore_pbr_eco,bench_traffic_start_ns,64788
-foreshore_pbr_eco,cell_area_um2,1.28948e+06
+foreshore_pbr_eco,cell_area_um2,1.28949e+06
 foreshore_pbr_eco,core_area_um2,8.44194e+06
 foreshore_pbr_eco,die_area_um2,8.5086e+06
 foreshore_pbr_eco,excepted_endpoints,17145
 foreshore_pbr_eco,exceptions,19
-foreshore_pbr_eco,hold_slack_ns,0.101179
+foreshore_pbr_eco,hold_slack_ns,0.10119
 foreshore_pbr_eco,max_delays_ns,10
 foreshore_pbr_eco,period_ns,10
-foreshore_pbr_eco,power_mw,266.997
+foreshore_pbr_eco,power_mw,266.992
 foreshore_pbr_eco,procedure_cycles_to_budget,0.883978
 foreshore_pbr_eco,setup_slack_ns,0.010708
-foreshore_pbr_eco,synth_cells,95368
+foreshore_pbr_eco,synth_cells,94055
 foreshore_pbr_eco,timed_endpoints,106866
-foreshore_pbr_eco,wire_length_um,8.23334e+06
+foreshore_pbr_eco,wire_length_um,8.23463e+06
