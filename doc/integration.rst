@@ -399,15 +399,14 @@ bits of the REJECT words. In the base revision the new fields read 0 and
 ignore writes, so software tells the revisions apart by writing a code to
 ``AMP`` bits 6:4 and reading it back. The ECO revision has 12 more flops, all
 on existing ``eng_clk`` leaves, one to a leaf, and they lengthen one engine
-scan chain by 12 (chain 1, 3,126 flops, run 020). Eleven are the two fields
+scan chain by 12 (chain 1, 3,126 flops, run 022). Eleven are the two fields
 in the register file (``u_regs.u_history_fields``). The twelfth is the rule's
 result, ``u_intake.u_checker.u_history_rule.history_ratio_fail``, a register
 at the checker beside ``history_amplitude_fail``, which the verdict reads a
 cycle later. The ECO's timing, power and clock figures are within a few
-picoseconds and milliwatts of the base's (run 020), so the port budgets and
-insertion delays above hold for both. The exception is the clock slew at the
-leaves that take the new flops: the worst is 139.4 ps at tt against the
-base's 118.2 ps, within the 150 ps limit (run 020).
+picoseconds and milliwatts of the base's (run 022), so the port budgets and
+insertion delays above hold for both. Its worst clock slew is 118.25 ps at
+tt, at one of the new flops, against the base's 118.22 ps (run 022).
 
 The chip selects a revision by the views that it reads, with no change to
 its own netlist or floorplan. ``make signoff`` builds both, and the views of
