@@ -2,10 +2,10 @@ Run 022: release 1.2, the history rule without an exempt range
 ==============================================================
 
 A clean clone of commit 876bbee, with build/ empty, ran ``make signoff
-THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ECO_RECORD=--record`` in 5,344 s. The base
-revision passed. The change order, now with the history rule on magnitude
-bits 15:8 (doc/change_order.rst), failed the clock slew limit, so make
-exited 2. The fix went in as commit 77da53d, and in the same clone, pulled
+THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ECO_RECORD=--record``. The base revision
+passed. The change order, now with the history rule on magnitude bits 15:8
+(doc/change_order.rst), failed the clock slew limit in its sign-off, and the
+run was stopped after 5,344 s (make exit 2). The fix went in as commit 77da53d, and in the same clone, pulled
 to that commit, the change order was built again on the same base database:
 ``make eco-change eco-final``, ``signoff run
 signoff/foreshore_pbr_eco.toml --record``, ``make eco-equivalence
