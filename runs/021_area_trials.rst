@@ -187,7 +187,8 @@ Under ``free`` synthesis writes no enable flop, so its smaller area carries
 every enable as a multiplexer in logic, which after the scan swap costs
 more than ``sedfxtp``. The area goal gave 2,312 um2 more than the balanced
 one. Dropping ``set_keep_registers`` (184 constant or equal registers go)
-gave 0.1 points at the routed T8. The layout's repair was tried at the
+gave 0.1 points at the routed T8, and fails the sign-off's structure and
+crossings checks (below). The layout's repair was tried at the
 placed and clock-tree stages: global placement without its repair passes
 came out 0.1 points larger after the tree, setup repair on failing paths
 alone the same, and ``repair_timing -recover_power 100`` after the tree
@@ -230,11 +231,44 @@ since setup at ss has 0.011 ns in hand. Whether some of them serve the
 repair's own allowance for crosstalk, which no limit of the design asks for,
 was not examined.
 
+T8 through the sign-off
+-----------------------
+
+After the release run, T8's routed layout (the patch of this record on
+commit 6491902, with ``set_keep_registers`` dropped, built by ``make gds``)
+went through the whole sign-off command and ``make clock-report`` on its
+parasitics. It is not signed off:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 64 s
+           fail constant_output: 13 constant outputs not listed under
+           [[allow]] what = "constant_output": res_data[0], res_data[10], ...
+   FAIL  crossings    9 of 10 items passed, 226 s
+           fail unlisted/func: 2 crossings with no [[crossing]] entry:
+           u_tone_fifo.read_bin[3] (eng_clk) to
+           u_tone_fifo.u_read_gray_sync.sync_stage1[3] (mdm_clk), ...
+   SIGNOFF FAIL foreshore_pbr (not signed off): 26 passed; failed:
+   structure, crossings, record
+
+Both failures come from the synthesis without ``set_keep_registers``: it
+drops constant registers, so 13 result bits become constant outputs, and it
+joins the top bit of each tone FIFO pointer's Gray code with the binary
+count, so that bit crosses without its synchronizer. The rtl check passed
+(7 of 7 in 2,388 s), so it does not need the setting, but structure and
+crossings do. The record fails only because the figures are not the base's.
+
+The gates themselves passed: slack 45 of 45 (setup +0.013 ns at ss in func,
+``hresetn`` to ``hreadyout``, hold +0.074 ns at ff), clocks 22 of 22 with
+the worst clock slew 145.24 ps at tt at ``u_music.u_qstore.entries[131]``
+against 150, equiv, gatesim, LVS and DRC. The clock report gives eng_clk an
+insertion delay of 5.948 ns at ss against 6.000 and a skew of 0.579 ns. The
+workload draws 233.1 mW against the base's 266.9 mW (estimate), 12.7% less,
+with 1,235,992 um2 of cells and 58.8% of the L.
+
 Not run
 -------
 
-The sign-off command's rtl check was not run on a netlist without
-``set_keep_registers``, so what that check needs is still open; eqcheck
-proved T8's routed netlist equal to the RTL in 50 s. No trial went to
-sign-off. The RTL step (recovering area in the checker, intake, lanes, Q
+Only T8 went to sign-off. eqcheck proved T8's routed netlist equal to the
+RTL in 50 s. The RTL step (recovering area in the checker, intake, lanes, Q
 store, MUSIC control and columns) was not started.
