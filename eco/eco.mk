@@ -144,7 +144,7 @@ $(ECO_UNITS)/%.v: $(ECO_SOURCE)/rtl/%.sv constraints/eco_units.sdc tools/synth_u
 
 # clock slew at each leaf of the base at tt, so that new registers go onto leaves with room
 ECO_LEAVES = $(ECO_BUILD)/patch/leaves.tsv
-$(ECO_LEAVES): $(ECO_BASE_DEF) flow/eco_leaves.tcl
+$(ECO_LEAVES): $(ECO_BASE_DEF) flow/eco_leaves.tcl flow/open_layout.tcl
 	@mkdir -p $(@D)
 	env MACRO_VIEWS=$(ECO_VIEWS) LEAVES_DEF=$(ECO_BASE_DEF) LEAVES_OUT=$@ $(TIMING_REPORT) flow/eco_leaves.tcl \
 		> $(@D)/leaves.log 2>&1 || { tail -20 $(@D)/leaves.log; exit 1; }

@@ -2,20 +2,11 @@
 # limit binds, so that the change order's new registers go onto leaves with room for one more sink
 
 source flow/settings.tcl
-set views $::env(MACRO_VIEWS)
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 
 # libraries and layout
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef [lsort [glob $views/*.lef]] {
-    read_lef $lef
-}
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-foreach lib [lsort [glob $views/*.lib]] {
-    read_liberty $lib
-}
-read_def $::env(LEAVES_DEF)
+set corner tt_025C_1v80
+set def $::env(LEAVES_DEF)
+source flow/open_layout.tcl
 
 # parasitics at nominal RC
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

@@ -8,21 +8,9 @@ set mode $::env(CLOCK_MODE)
 set parasitics $::env(CLOCK_PARASITICS)
 set table $::env(CLOCK_TABLE)
 set pending_file $::env(CLOCK_PENDING)
-set views $::env(MACRO_VIEWS)
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 
 # libraries and layout
-# We load one corner a session, because with several corners loaded the latencies of one leak into another.
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef [lsort [glob $views/*.lef]] {
-    read_lef $lef
-}
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach lib [lsort [glob $views/*.lib]] {
-    read_liberty $lib
-}
-read_def $def
+source flow/open_layout.tcl
 
 # parasitics
 # The sign-off run's SPEF is taken when it is newer than the layout. Otherwise we extract with the kit's
