@@ -1,6 +1,6 @@
 diff -ruN a/rtl/foreshore_pbr.sv b/rtl/foreshore_pbr.sv
---- a/rtl/foreshore_pbr.sv	2026-12-25 08:35:14.698195903 +0000
-+++ b/rtl/foreshore_pbr.sv	2026-12-25 08:35:14.707251611 +0000
+--- a/rtl/foreshore_pbr.sv	2026-12-25 21:38:13.717165070 +0000
++++ b/rtl/foreshore_pbr.sv	2026-12-25 21:38:13.723232633 +0000
 @@ -180,6 +180,7 @@
    logic        replay_check;
    logic [15:0] cfo_rate;
@@ -50,8 +50,8 @@ diff -ruN a/rtl/foreshore_pbr.sv b/rtl/foreshore_pbr.sv
      .hop_p1_addr       (hop_p1_addr),
      .hop_p1_rvalid     (hop_p1_rvalid),
 diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
---- a/rtl/pbr_checker.sv	2026-12-25 08:35:14.698361863 +0000
-+++ b/rtl/pbr_checker.sv	2026-12-25 08:43:04.896971878 +0000
+--- a/rtl/pbr_checker.sv	2026-12-25 21:38:13.717280036 +0000
++++ b/rtl/pbr_checker.sv	2026-12-25 21:38:13.723513739 +0000
 @@ -34,6 +34,7 @@
    input  logic             replay_check,
    input  logic [15:0]      cfo_rate,
@@ -70,9 +70,9 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
    output logic             rej_event,
    output logic [1:0]       rej_event_path,
    output logic [6:0]       rej_event_channel,
-@@ -534,6 +536,17 @@
-     cq_magnitude <= absolute23(cq);
-   end
+@@ -556,6 +558,17 @@
+   assign v = ({16{two_way}} & rq) | ({16{stage[3]}} & sin_value)
+            | ({16{stage[6]}} & {{6{ry_q[9]}}, ry_q}) | ({16{stage[8]}} & {{5{s2_q[10]}}, s2_q});
  
 +  // history rule, registered beside the amplitude compares
 +  logic history_ratio_fail;
@@ -88,7 +88,7 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
    // verdict
    logic low_takes_part;
    logic high_takes_part;
-@@ -557,9 +570,11 @@
+@@ -579,9 +592,11 @@
      verdict_reasons[REASON_SLOPE] = channel_ok && slope_check && low_takes_part && high_takes_part
                                   && !slope_skip && !slope_pass;
      verdict_reasons[REASON_REPLAY] = channel_ok && replay_check && history_takes_part && replay_match;
@@ -102,7 +102,7 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
    assign rej_event_channel = channel;
 diff -ruN a/rtl/pbr_history_fields.sv b/rtl/pbr_history_fields.sv
 --- a/rtl/pbr_history_fields.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/pbr_history_fields.sv	2026-12-25 08:42:56.345345378 +0000
++++ b/rtl/pbr_history_fields.sv	2026-12-25 21:38:13.723751785 +0000
 @@ -0,0 +1,37 @@
 +// Register fields of the change order
 +//
@@ -143,7 +143,7 @@ diff -ruN a/rtl/pbr_history_fields.sv b/rtl/pbr_history_fields.sv
 +endmodule
 diff -ruN a/rtl/pbr_history_rule.sv b/rtl/pbr_history_rule.sv
 --- a/rtl/pbr_history_rule.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/pbr_history_rule.sv	2026-12-25 16:53:12.915771617 +0000
++++ b/rtl/pbr_history_rule.sv	2026-12-25 21:38:13.723837906 +0000
 @@ -0,0 +1,43 @@
 +// History rule of the change order
 +//
@@ -189,8 +189,8 @@ diff -ruN a/rtl/pbr_history_rule.sv b/rtl/pbr_history_rule.sv
 +
 +endmodule
 diff -ruN a/rtl/pbr_intake.sv b/rtl/pbr_intake.sv
---- a/rtl/pbr_intake.sv	2026-12-25 08:35:14.698692963 +0000
-+++ b/rtl/pbr_intake.sv	2026-12-25 08:35:14.707974645 +0000
+--- a/rtl/pbr_intake.sv	2026-12-25 21:38:13.717456676 +0000
++++ b/rtl/pbr_intake.sv	2026-12-25 21:38:13.723970965 +0000
 @@ -26,6 +26,7 @@
    input  logic             replay_check,
    input  logic [15:0]      cfo_rate,
@@ -274,8 +274,8 @@ diff -ruN a/rtl/pbr_intake.sv b/rtl/pbr_intake.sv
  
    // checks
 diff -ruN a/rtl/pbr_pkg.sv b/rtl/pbr_pkg.sv
---- a/rtl/pbr_pkg.sv	2026-12-25 08:35:14.699442497 +0000
-+++ b/rtl/pbr_pkg.sv	2026-12-25 08:35:14.708290556 +0000
+--- a/rtl/pbr_pkg.sv	2026-12-25 21:38:13.717898414 +0000
++++ b/rtl/pbr_pkg.sv	2026-12-25 21:38:13.724181229 +0000
 @@ -32,12 +32,13 @@
    localparam logic [3:0] RES_ABORT = 4'h4;
  
@@ -292,8 +292,8 @@ diff -ruN a/rtl/pbr_pkg.sv b/rtl/pbr_pkg.sv
  
  endpackage
 diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
---- a/rtl/pbr_regs.sv	2026-12-25 08:35:14.699562572 +0000
-+++ b/rtl/pbr_regs.sv	2026-12-25 08:43:10.938755048 +0000
+--- a/rtl/pbr_regs.sv	2026-12-25 21:38:13.717964898 +0000
++++ b/rtl/pbr_regs.sv	2026-12-25 21:38:13.724320660 +0000
 @@ -27,6 +27,7 @@
    output logic              replay_check,
    output logic [15:0]       cfo_rate,
@@ -349,8 +349,8 @@ diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
    assign read_words[REPLAY] = {24'd0, replay_tol};
    assign read_words[PEAK] = {29'd0, peak_shift};
 diff -ruN a/rtl/pbr_result.sv b/rtl/pbr_result.sv
---- a/rtl/pbr_result.sv	2026-12-25 08:35:14.699706932 +0000
-+++ b/rtl/pbr_result.sv	2026-12-25 08:35:14.708779342 +0000
+--- a/rtl/pbr_result.sv	2026-12-25 21:38:13.718028116 +0000
++++ b/rtl/pbr_result.sv	2026-12-25 21:38:13.724476542 +0000
 @@ -12,7 +12,7 @@
    // reject queue
    input  logic             queue_push,

@@ -257,7 +257,7 @@ module pbr_checker
     end
   end
 
-  // step product and two-way half products
+  // step product
   // We keep three times the rate from the load, so that the step product is
   // a sum of four selected multiples and fits one cycle. Bit 0 of three times
   // the rate is bit 0 of the rate.
@@ -267,14 +267,6 @@ module pbr_checker
   logic [15:0]        multiple_high;
   logic [15:0]        phase;
   logic [10:0]        theta;
-  logic signed [23:0] li_ri_low;
-  logic signed [23:0] li_ri_high;
-  logic signed [23:0] lq_rq_low;
-  logic signed [23:0] lq_rq_high;
-  logic signed [23:0] li_rq_low;
-  logic signed [23:0] li_rq_high;
-  logic signed [23:0] lq_ri_low;
-  logic signed [23:0] lq_ri_high;
 
   assign rate3 = {rate3_high, rate[0]};
   assign multiple_low = rate_multiple(step[1:0], rate, rate3);
@@ -284,30 +276,79 @@ module pbr_checker
 
   always_ff @(posedge clk) begin
     theta <= 11'(phase >> 5);
-    li_ri_low <= li * $signed({1'b0, ri[7:0]});
-    li_ri_high <= li * $signed(ri[15:8]);
-    lq_rq_low <= lq * $signed({1'b0, rq[7:0]});
-    lq_rq_high <= lq * $signed(rq[15:8]);
-    li_rq_low <= li * $signed({1'b0, rq[7:0]});
-    li_rq_high <= li * $signed(rq[15:8]);
-    lq_ri_low <= lq * $signed({1'b0, ri[7:0]});
-    lq_ri_high <= lq * $signed(ri[15:8]);
+  end
+
+  // complex product bank
+  // One tone is in the checker at a time, since the intake pops the next one
+  // in cycle 11 at the earliest. Four of the complex products of a tone are
+  // then made in different cycles, so that one bank of eight half products
+  // (x and y by the low and high bytes of u and v) serves them all:
+  //   cycle 1: the two-way product, x = li, y = lq, u = ri, v = rq
+  //   cycle 3: the rotation, x = pi, y = pq, u = cos, v = sin
+  //   cycle 6: the second slope, x = rhigh_i, y = rhigh_q, u = ry_i, v = ry_q
+  //   cycle 8: the slope change, x = s1_i, y = s1_q, u = s2_i, v = s2_q
+  // The four sums xu + yv, xu - yv, xv + yu and yu - xv are exact in 33
+  // bits, and each user takes its sum in the cycle after and holds it until
+  // the next tone.
+  logic signed [15:0] x;
+  logic signed [15:0] y;
+  logic signed [15:0] u;
+  logic signed [15:0] v;
+  logic signed [23:0] xu_low;
+  logic signed [23:0] xu_high;
+  logic signed [23:0] yv_low;
+  logic signed [23:0] yv_high;
+  logic signed [23:0] xv_low;
+  logic signed [23:0] xv_high;
+  logic signed [23:0] yu_low;
+  logic signed [23:0] yu_high;
+  logic signed [32:0] xu;
+  logic signed [32:0] yv;
+  logic signed [32:0] xv;
+  logic signed [32:0] yu;
+  logic signed [32:0] xu_plus_yv;
+  logic signed [32:0] xu_minus_yv;
+  logic signed [32:0] xv_plus_yu;
+  logic signed [32:0] yu_minus_xv;
+
+  always_ff @(posedge clk) begin
+    xu_low <= x * $signed({1'b0, u[7:0]});
+    xu_high <= x * $signed(u[15:8]);
+    yv_low <= y * $signed({1'b0, v[7:0]});
+    yv_high <= y * $signed(v[15:8]);
+    xv_low <= x * $signed({1'b0, v[7:0]});
+    xv_high <= x * $signed(v[15:8]);
+    yu_low <= y * $signed({1'b0, u[7:0]});
+    yu_high <= y * $signed(u[15:8]);
+  end
+
+  assign xu = 33'(xu_low) + (33'(xu_high) <<< 8);
+  assign yv = 33'(yv_low) + (33'(yv_high) <<< 8);
+  assign xv = 33'(xv_low) + (33'(xv_high) <<< 8);
+  assign yu = 33'(yu_low) + (33'(yu_high) <<< 8);
+  assign xu_plus_yv = xu + yv;
+  assign xu_minus_yv = xu - yv;
+  assign xv_plus_yu = xv + yu;
+  assign yu_minus_xv = yu - xv;
+
+  // The bank holds the right terms only while tones come at least eleven
+  // cycles apart, so that one stage at a time is busy.
+  always_ff @(posedge clk) begin
+    assert ((tone_load && |stage[10:1]) !== 1'b1)
+      else $error("%m: tone loaded while the previous one is in stage %b", stage);
   end
 
   // two-way product and phase table
-  logic signed [32:0] pi_sum;
-  logic signed [32:0] pq_sum;
   logic signed [15:0] pi;
   logic signed [15:0] pq;
   logic signed [15:0] cos_value;
   logic signed [15:0] sin_value;
 
-  assign pi_sum = 33'(li_ri_low) + (33'(li_ri_high) <<< 8) - 33'(lq_rq_low) - (33'(lq_rq_high) <<< 8);
-  assign pq_sum = 33'(li_rq_low) + (33'(li_rq_high) <<< 8) + 33'(lq_ri_low) + (33'(lq_ri_high) <<< 8);
-
   always_ff @(posedge clk) begin
-    pi <= saturate16(19'(pi_sum >>> 15));
-    pq <= saturate16(19'(pq_sum >>> 15));
+    if (stage[2]) begin
+      pi <= saturate16(19'(xu_minus_yv >>> 15));
+      pq <= saturate16(19'(xv_plus_yu >>> 15));
+    end
   end
 
   pbr_phase_rom u_phase_rom (
@@ -317,39 +358,15 @@ module pbr_checker
     .sin_value (sin_value)
   );
 
-  // rotation half products
-  logic signed [23:0] pi_cos_low;
-  logic signed [23:0] pi_cos_high;
-  logic signed [23:0] pq_sin_low;
-  logic signed [23:0] pq_sin_high;
-  logic signed [23:0] pq_cos_low;
-  logic signed [23:0] pq_cos_high;
-  logic signed [23:0] pi_sin_low;
-  logic signed [23:0] pi_sin_high;
-
-  always_ff @(posedge clk) begin
-    pi_cos_low <= pi * $signed({1'b0, cos_value[7:0]});
-    pi_cos_high <= pi * $signed(cos_value[15:8]);
-    pq_sin_low <= pq * $signed({1'b0, sin_value[7:0]});
-    pq_sin_high <= pq * $signed(sin_value[15:8]);
-    pq_cos_low <= pq * $signed({1'b0, cos_value[7:0]});
-    pq_cos_high <= pq * $signed(cos_value[15:8]);
-    pi_sin_low <= pi * $signed({1'b0, sin_value[7:0]});
-    pi_sin_high <= pi * $signed(sin_value[15:8]);
-  end
-
   // rotated product
-  logic signed [32:0] yi_sum;
-  logic signed [32:0] yq_sum;
   logic signed [15:0] yi;
   logic signed [15:0] yq;
 
-  assign yi_sum = 33'(pi_cos_low) + (33'(pi_cos_high) <<< 8) + 33'(pq_sin_low) + (33'(pq_sin_high) <<< 8);
-  assign yq_sum = 33'(pq_cos_low) + (33'(pq_cos_high) <<< 8) - 33'(pi_sin_low) - (33'(pi_sin_high) <<< 8);
-
   always_ff @(posedge clk) begin
-    yi <= saturate16(19'(yi_sum >>> 14));
-    yq <= saturate16(19'(yq_sum >>> 14));
+    if (stage[4]) begin
+      yi <= saturate16(19'(xu_plus_yv >>> 14));
+      yq <= saturate16(19'(yu_minus_xv >>> 14));
+    end
   end
 
   assign product_word = {yq, yi};
@@ -422,20 +439,12 @@ module pbr_checker
   logic signed [19:0] s1_qq;
   logic signed [19:0] s1_qi;
   logic signed [19:0] s1_iq;
-  logic signed [19:0] s2_ii;
-  logic signed [19:0] s2_qq;
-  logic signed [19:0] s2_qi;
-  logic signed [19:0] s2_iq;
 
   always_ff @(posedge clk) begin
     s1_ii <= ry_i * rlow_i;
     s1_qq <= ry_q * rlow_q;
     s1_qi <= ry_q * rlow_i;
     s1_iq <= ry_i * rlow_q;
-    s2_ii <= rhigh_i * ry_i;
-    s2_qq <= rhigh_q * ry_q;
-    s2_qi <= rhigh_q * ry_i;
-    s2_iq <= rhigh_i * ry_q;
   end
 
   // magnitudes, reduced slopes and replay
@@ -445,8 +454,6 @@ module pbr_checker
   logic [15:0]        history_magnitude;
   logic signed [20:0] s1_i_sum;
   logic signed [20:0] s1_q_sum;
-  logic signed [20:0] s2_i_sum;
-  logic signed [20:0] s2_q_sum;
   logic signed [10:0] s1_i;
   logic signed [10:0] s1_q;
   logic signed [10:0] s2_i;
@@ -455,8 +462,6 @@ module pbr_checker
 
   assign s1_i_sum = 21'(s1_ii) + 21'(s1_qq);
   assign s1_q_sum = 21'(s1_qi) - 21'(s1_iq);
-  assign s2_i_sum = 21'(s2_ii) + 21'(s2_qq);
-  assign s2_q_sum = 21'(s2_qi) - 21'(s2_iq);
 
   always_ff @(posedge clk) begin
     y_magnitude <= y_larger + 16'(y_smaller_half);
@@ -465,12 +470,18 @@ module pbr_checker
     history_magnitude <= history_larger + 16'(history_smaller_half);
     s1_i <= 11'(s1_i_sum >>> 10);
     s1_q <= 11'(s1_q_sum >>> 10);
-    s2_i <= 11'(s2_i_sum >>> 10);
-    s2_q <= 11'(s2_q_sum >>> 10);
     replay_match <= within_tol(yi, history_word[15:0], replay_tol)
                  && within_tol(yq, history_word[31:16], replay_tol)
                  && within_tol(ri, history_refl_word[15:0], replay_tol)
                  && within_tol(rq, history_refl_word[31:16], replay_tol);
+  end
+
+  // The second slope's sums are the bank's, 21 bits wide in the bank's 33.
+  always_ff @(posedge clk) begin
+    if (stage[7]) begin
+      s2_i <= 11'(xu_plus_yv >>> 10);
+      s2_q <= 11'(yu_minus_xv >>> 10);
+    end
   end
 
   // amplitude bounds and slope change
@@ -484,10 +495,6 @@ module pbr_checker
   logic [17:0]        low_bound;
   logic [17:0]        high_bound;
   logic [17:0]        history_bound;
-  logic signed [21:0] c_ii;
-  logic signed [21:0] c_qq;
-  logic signed [21:0] c_qi;
-  logic signed [21:0] c_iq;
   logic               slope_skip;
 
   assign y_product = amp_ratio * y_magnitude;
@@ -500,17 +507,14 @@ module pbr_checker
     low_bound <= 18'(low_product >> 2);
     high_bound <= 18'(high_product >> 2);
     history_bound <= 18'(history_product >> 2);
-    c_ii <= s1_i * s2_i;
-    c_qq <= s1_q * s2_q;
-    c_qi <= s1_q * s2_i;
-    c_iq <= s1_i * s2_q;
     slope_skip <= (s1_i == 11'sd0 && s1_q == 11'sd0) || (s2_i == 11'sd0 && s2_q == 11'sd0);
   end
 
   // amplitude compares and slope tolerance
   // 8*|cq| <= T*ci holds exactly when |cq| <= (T*ci) >>> 3, so we keep the
-  // eighths of the product. T*ci is taken as T*c_ii + T*c_qq, one sum of
-  // eight rows, so that the sums of C and the tolerance share a cycle.
+  // eighths of the product. The slope change C comes from the bank, with
+  // ci = c_ii + c_qq and cq = c_qi - c_iq as the bank's sums, exact in 23
+  // bits.
   logic               low_amplitude_fail;
   logic               high_amplitude_fail;
   logic               history_amplitude_fail;
@@ -521,18 +525,36 @@ module pbr_checker
   logic signed [23:0] ci_bound;
   logic [22:0]        cq_magnitude;
 
-  assign ci = 23'(c_ii) + 23'(c_qq);
-  assign cq = 23'(c_qi) - 23'(c_iq);
-  assign ci_product = 27'($signed({1'b0, slope_tol}) * c_ii) + 27'($signed({1'b0, slope_tol}) * c_qq);
+  assign ci = 23'(xu_plus_yv);
+  assign cq = 23'(yu_minus_xv);
+  assign ci_product = 27'($signed({1'b0, slope_tol}) * ci);
 
   always_ff @(posedge clk) begin
     low_amplitude_fail <= (18'(y_magnitude) > low_bound) || (18'(low_magnitude) > y_bound);
     high_amplitude_fail <= (18'(y_magnitude) > high_bound) || (18'(high_magnitude) > y_bound);
     history_amplitude_fail <= (18'(y_magnitude) > history_bound) || (18'(history_magnitude) > y_bound);
-    ci_positive <= (ci > 23'sd0);
-    ci_bound <= 24'(ci_product >>> 3);
-    cq_magnitude <= absolute23(cq);
   end
+
+  always_ff @(posedge clk) begin
+    if (stage[9]) begin
+      ci_positive <= (ci > 23'sd0);
+      ci_bound <= 24'(ci_product >>> 3);
+      cq_magnitude <= absolute23(cq);
+    end
+  end
+
+  // bank operands, one set a cycle
+  logic two_way;
+
+  assign two_way = !(stage[3] || stage[6] || stage[8]);
+  assign x = ({16{two_way}} & li) | ({16{stage[3]}} & pi)
+           | ({16{stage[6]}} & {{6{rhigh_i[9]}}, rhigh_i}) | ({16{stage[8]}} & {{5{s1_i[10]}}, s1_i});
+  assign y = ({16{two_way}} & lq) | ({16{stage[3]}} & pq)
+           | ({16{stage[6]}} & {{6{rhigh_q[9]}}, rhigh_q}) | ({16{stage[8]}} & {{5{s1_q[10]}}, s1_q});
+  assign u = ({16{two_way}} & ri) | ({16{stage[3]}} & cos_value)
+           | ({16{stage[6]}} & {{6{ry_i[9]}}, ry_i}) | ({16{stage[8]}} & {{5{s2_i[10]}}, s2_i});
+  assign v = ({16{two_way}} & rq) | ({16{stage[3]}} & sin_value)
+           | ({16{stage[6]}} & {{6{ry_q[9]}}, ry_q}) | ({16{stage[8]}} & {{5{s2_q[10]}}, s2_q});
 
   // verdict
   logic low_takes_part;
