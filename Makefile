@@ -286,8 +286,8 @@ ci: floorplan-check-bad utilization-bad model-check
 	status=0; \
 	{ taskset -c $(CI_CPUS) $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 \
 		--out $(CI_SIGNOFF)/function && \
-	  $(MAKE) CPUS=$(CI_CPUS) lane-checks rq-guard-proof rq-guard-proof-bad eco-bench eco-bench-stale \
-		eco-model-check; } \
+	  $(MAKE) CPUS=$(CI_CPUS) lane-checks rq-guard-proof rq-guard-proof-bad checker-compare checker-compare-bad \
+		eco-bench eco-bench-stale eco-model-check; } \
 		> $(CI_LOG)/function.log 2>&1 & function=$$!; \
 	$(MAKE) gds picture layout-picture early floorplan-check utilization || status=1; \
 	wait $$function || status=1; \
@@ -318,7 +318,8 @@ signoff: gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_RECORD) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim lane-checks rq-guard-proof || status=1; \
+	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim lane-checks rq-guard-proof \
+		checker-compare || status=1; \
 	$(MAKE) eco-equivalence eco-scan-sim || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=$(abspath $(ECO_LAYOUT))/11_eco_change.odb \
@@ -433,6 +434,35 @@ reset-sim-bad:
 	grep -q "^reset-sim: fail: netlist, hreadyout is x at" $(BUILD_SIM)/bad/reset_sim.log
 	grep -q "1 of [0-9]* received bits are unknown" $(BUILD_SIM)/bad/reset_sim.log
 	@echo "reset-sim refused the netlist with two registers out of reset, as it must"
+
+# The tone checker shares one bank of half products between four complex products, which is exact only
+# while tones come at least eleven cycles apart, as the intake pops them. The comparison runs it beside
+# the checker of the RTL frozen at CHECKER_REFERENCE on the same random inputs, and finds every output
+# equal in every cycle; with gaps of three to ten cycles now and then, it must find them differ.
+CHECKER_REFERENCE ?= 27294af
+CHECKER_TONES ?= 200000
+CHECKER_SIM = $(BUILD_SIM)/checker
+CHECKER_COMPARE = tests/checker_compare/checker_compare_tb.sv
+
+$(CHECKER_SIM)/pbr_checker_reference.sv:
+	@mkdir -p $(CHECKER_SIM)
+	git show $(CHECKER_REFERENCE):rtl/pbr_checker.sv \
+		| sed 's/^module pbr_checker$$/module pbr_checker_reference/' > $@.tmp
+	grep -q "^module pbr_checker_reference$$" $@.tmp
+	mv $@.tmp $@
+
+.PHONY: checker-compare checker-compare-bad
+checker-compare: $(CHECKER_SIM)/pbr_checker_reference.sv
+	$(call SIMULATE,checker_compare_tb,rtl/pbr_pkg.sv rtl/pbr_phase_rom.sv rtl/pbr_checker.sv $< \
+		$(CHECKER_COMPARE) +tones=$(CHECKER_TONES)) > $(CHECKER_SIM)/compare.log 2>&1; \
+		bash scripts/sim_verdict.sh checker-compare $(CHECKER_SIM)/compare.log $$?
+
+checker-compare-bad: $(CHECKER_SIM)/pbr_checker_reference.sv
+	$(call SIMULATE,checker_compare_tb,-DCHECKER_COMPARE_CLOSE rtl/pbr_pkg.sv rtl/pbr_phase_rom.sv \
+		rtl/pbr_checker.sv $< $(CHECKER_COMPARE) +tones=20000) > $(CHECKER_SIM)/close.log 2>&1; \
+		! bash scripts/sim_verdict.sh checker-compare $(CHECKER_SIM)/close.log $$?
+	grep -q "checker compare: .* differ at" $(CHECKER_SIM)/close.log
+	@echo "checker-compare refused tones closer than eleven cycles, as it must"
 
 # Static drop of a layout before routing, to judge a power grid with the instance powers and feed points
 # of an earlier sign-off run: make drop-study DROP_DB=... [DROP_FROM=build/signoff/foreshore_pbr]
