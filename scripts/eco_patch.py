@@ -898,13 +898,35 @@ class Patch:
             net = pins[inputs[0]]
         return net
 
+    def clock_source(self, netlist, net):
+        """Root of a clock net and the clock gates on the way to it, by instance name, which the base and the
+        new netlist share, since both keep the RTL's names."""
+        gates = []
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = netlist.driver.get(net)
+            if not driver or not driver[0]:
+                break
+            master, pins = netlist.cells[driver[0]]
+            model = self.models[master]
+            inputs = [pin for pin in model.inputs if pin in pins and (pin in model.clocks or model.kind == "logic")]
+            if not inputs:
+                break
+            if model.kind == "sequential":
+                gates.append(driver[0])
+            net = pins[inputs[0]]
+        return net, tuple(gates)
+
     def hook_registers(self):
-        """Clock leaf, scan enable and scan data of each new register, from the nearest register of its clock."""
+        """Clock leaf, scan enable and scan data of each new register, from the nearest register of its clock.
+        The peer has the same clock root behind the same clock gates, so that a new register that no gate
+        serves never lands on a gated leaf."""
         peers = defaultdict(list)
         for name, (master, pins) in self.base.cells.items():
             model = self.models[master]
             if model.kind == "flop" and model.clocks:
-                peers[self.clock_root(self.base, pins.get(next(iter(model.clocks))))].append(name)
+                peers[self.clock_source(self.base, pins.get(next(iter(model.clocks))))].append(name)
         groups = defaultdict(list)
         # Each leaf takes at most LEAF_SHARE new registers: six on one leaf raised the slew at its
         # clock pins to 176 ps at tt, over the 150 ps limit, and two on one leaf still gave 149 ps.
@@ -915,7 +937,7 @@ class Patch:
             clock_pin = next(iter(model.clocks))
             scan = "SCE" in self.models[self.cells[name][0]].inputs
             leaf_of = lambda other: self.base.cells[other][1][next(iter(self.models[self.base.cells[other][0]].clocks))]
-            candidates = [peer for peer in peers.get(self.clock_root(self.new, pins.get(clock_pin)), [])
+            candidates = [peer for peer in peers.get(self.clock_source(self.new, pins.get(clock_pin)), [])
                           if peer in self.positions and (not scan or "SCE" in self.base.cells[peer][1])
                           and (not self.leaf_slews or self.leaf_slews.get(leaf_of(peer), LEAF_SLEW + 1) <= LEAF_SLEW)]
             if not candidates:
