@@ -5,6 +5,17 @@ QUEUE_DEPTH = 4
 QUEUE_ENTRY = 35
 
 
+def found_or_built(eco, signature, label, build):
+    """The base net that carries a function, or, where the base's synthesis kept no such net, the output of
+    the join gates that build() adds for it."""
+    try:
+        return eco.find(signature, label)
+    except ValueError:
+        net = build()
+        print(f"eco joins: no base net carries {label}, so join gates form it ({net})")
+        return net
+
+
 def join(eco):
     q = eco.q
     value = eco.value
@@ -16,8 +27,17 @@ def join(eco):
     # The write strobe of AMP already drives the next state of AMP.ratio.
     request = value(q("u_reg_bridge.u_request_sync.sync_stage2")) & (mask ^ value(q("u_reg_bridge.busy"))) \
         & (mask ^ value(q("u_reg_bridge.answered")))
-    amp_write = eco.find(request & value(q("u_reg_bridge.hold_write")) & register_space
-                         & (mask ^ address[5]) & (mask ^ address[4]) & address[3] & address[2], "the AMP write")
+    hold_addr = [q(f"u_reg_bridge.hold_addr[{bit}]") for bit in range(12)]
+    amp_low_signature = register_space & (mask ^ address[5]) & (mask ^ address[4])
+    amp_low = found_or_built(eco, amp_low_signature, "the AMP and STATUS rows", lambda: eco.gate(
+        "amp_low", "sky130_fd_sc_hd__nor4_1", A=hold_addr[11], B=hold_addr[10], C=hold_addr[5], D=hold_addr[4]))
+    amp_select = eco.gate("amp_select", "sky130_fd_sc_hd__and3_1", A=amp_low, B=hold_addr[3], C=hold_addr[2])
+    amp_write = found_or_built(
+        eco, request & value(q("u_reg_bridge.hold_write")) & amp_low_signature & address[3] & address[2],
+        "the AMP write", lambda: eco.gate(
+            "amp_write", "sky130_fd_sc_hd__and3_1", A=amp_select, B=q("u_reg_bridge.hold_write"),
+            C=eco.gate("request", "sky130_fd_sc_hd__nor3b_1", A=q("u_reg_bridge.busy"), B=q("u_reg_bridge.answered"),
+                       C_N=q("u_reg_bridge.u_request_sync.sync_stage2"))))
     fields = eco.unit(
         "pbr_history_fields", "u_regs.u_history_fields",
         clk=eco.port("eng_clk"),
@@ -39,8 +59,11 @@ def join(eco):
 
     # history reason, low when the rule rejects the tone
     channel_ok = q(f"{CHECKER}.channel_ok")
-    takes_part = eco.find(value(q(f"{CHECKER}.history_present")) & value(q("u_intake.received_history")),
-                          "history_takes_part")
+    history_present = q(f"{CHECKER}.history_present")
+    received_history = q("u_intake.received_history")
+    takes_part = found_or_built(eco, value(history_present) & value(received_history), "history_takes_part",
+                                lambda: eco.gate("history_takes_part", "sky130_fd_sc_hd__and2_1", A=history_present,
+                                                 B=received_history))
     history_low = eco.gate("history_low", "sky130_fd_sc_hd__nand4_1", A=channel_ok, B=q("u_regs.ctrl[3]"),
                            C=takes_part, D=rule["history_ratio_fail"][0])
 
@@ -71,11 +94,9 @@ def join(eco):
              B=q("u_intake.reject_reasons[0]"), C=channel_ok)
 
     # read data of STATUS and AMP
-    status_select = eco.find(register_space & (mask ^ address[5]) & (mask ^ address[4]) & (mask ^ address[3])
-                             & address[2], "the STATUS read select")
-    amp_low = eco.find(register_space & (mask ^ address[5]) & (mask ^ address[4]), "the AMP and STATUS rows")
-    amp_select = eco.gate("amp_select", "sky130_fd_sc_hd__and3_1", A=amp_low, B=q("u_reg_bridge.hold_addr[3]"),
-                          C=q("u_reg_bridge.hold_addr[2]"))
+    status_select = found_or_built(
+        eco, amp_low_signature & (mask ^ address[3]) & address[2], "the STATUS read select", lambda: eco.gate(
+            "status_select", "sky130_fd_sc_hd__and3b_1", A_N=hold_addr[3], B=amp_low, C=hold_addr[2]))
     for bit in range(8):
         register = f"u_reg_bridge.hold_rdata[{16 + bit}]"
         eco.drive(register, "D", eco.gate(f"status_{16 + bit}", "sky130_fd_sc_hd__a21o_1", A1=status_select,
