@@ -315,3 +315,18 @@ Later changes of the architecture
      - ``history`` in the ECO bench (36000 on 20000 and 20000 on 36000
        rejected, two strong tones just within the ratio accepted); the ECO
        model's self-test over every pair of magnitudes
+   * - A6. The L was 59.5% full against the specified 56%. The checker, the
+       largest unit at synthesis (130,285 um2), formed four complex products
+       in four sets of multipliers, although one tone at a time passes
+       through it.
+     - medium
+     - One bank of eight half products and four sums serves the two-way
+       product, the rotation, ``S2`` and ``C``, each in its own cycle (the
+       specification, "Checker timing"). The checker is 90,388 um2 at
+       synthesis, and the routed L 58.9% (run 023). Clock gates on the
+       lanes' accumulators and the Q store's entries were tried beside it
+       and not taken (run 023).
+     - ``make checker-compare`` (200,000 random tones against the checker of
+       commit 27294af, every output equal in every cycle) and
+       ``checker-compare-bad``; the checker's assertion on tone spacing; the
+       bench

@@ -22,11 +22,15 @@ feed them.
 
 The RTL was first frozen at commit b6d977c, which the first routed layout
 and its full sign-off run were built from. It was frozen again at commit
-27294af, the last change to ``rtl/``, after three review findings, each with
-a failing test first: an AHB access in the first cycle after reset, the slope
-test below tone products of about 3,000, and the IFFT checks from a random
-start. From there on an RTL change needs a reason from a sign-off report, a
-review finding or a failing test, and the change names it.
+27294af after three review findings, each with a failing test first: an AHB
+access in the first cycle after reset, the slope test below tone products of
+about 3,000, and the IFFT checks from a random start. From there on an RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and the change names it. The third freeze is commit a6e00c5, the last
+change to ``rtl/``: its reason is the utilization report (59.5% of the L
+against the specified 56%), and it shares one bank of half products among
+four of the checker's complex products (see Checker timing), with the
+function unchanged in every cycle.
 
 
 Normal operation
@@ -429,9 +433,8 @@ Checker timing
 ``rej_valid`` rises at most 12 engine cycles after the pop. The slope test
 needs six cycles after the rotated product (operand reduction, two products
 with their sums, the sums of ``C`` with ``T*ci``, and the compare), so the
-verdict comes in cycle 10 and ``rej_valid`` in cycle 11. ``T*ci`` is formed
-as ``T`` times each of the two products that make up ``ci``, added in one sum
-of eight rows, so that it shares cycle 9 with the sums of ``C``:
+verdict comes in cycle 10 and ``rej_valid`` in cycle 11. ``T*ci`` is ``T``
+times the sum ``ci``, in the cycle of the sums of ``C``:
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +461,23 @@ of eight rows, so that it shares cycle 9 with the sums of ``C``:
    * - 11
      - ``rej_valid`` registered at the port, bank writes and received bit
 
-That leaves one cycle of margin. The compare stage holds
+That leaves one cycle of margin.
+
+Since tones are at least 11 cycles apart, one tone at a time is in the
+checker, and four of its complex products come in different cycles: the
+two-way product in cycle 1, the rotation in cycle 3, ``S2`` in cycle 6 and
+``C`` in cycle 8. One bank of eight half products (``x`` and ``y``, each by
+the low and the high byte of ``u`` and ``v``) and the four sums ``xu + yv``,
+``xu - yv``, ``xv + yu`` and ``yu - xv`` serve all four, each with its own
+operands in its cycle, and each user holds its sum until the next tone.
+``S1`` keeps its own four products, since it shares cycle 6 with ``S2``. The
+sums are exact at every width that the four products need, so the results
+are those of separate products. An assertion in the checker fires on a tone
+loaded within ten cycles of the previous one, and ``make checker-compare``
+runs the checker beside that of the RTL before the bank (commit 27294af) on
+200,000 random tones and finds every output equal in every cycle.
+
+The compare stage holds
 the history magnitude ``m(h)`` and its received bit, which the change order's
 rule uses. The checker has its own copy of the phase table, so its lookups
 never wait for processing. Because tones are at least 11 cycles apart, a tone's word is written before the next tone reads its
