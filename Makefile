@@ -308,14 +308,15 @@ ci: floorplan-check-bad utilization-bad model-check
 # each, the project's own checks and the hand-off views of both. The two sign-off runs go one after the
 # other, since two of them side by side ran out of memory; the base revision's own
 # checks and the views run beside the change order's sign-off. A failure is reported once all have
-# run. The ECO revision records its figures, which have no earlier run to match, when
-# SIGNOFF_ECO_RECORD=--record is given.
+# run. A revision records its figures, which a new RTL freeze or change order leaves with no earlier
+# run to match, when SIGNOFF_BASE_RECORD=--record or SIGNOFF_ECO_RECORD=--record is given.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_BASE_RECORD ?=
 SIGNOFF_ECO_RECORD ?=
 signoff: gds
 	$(MAKE) eco-change eco-final
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BASE_RECORD) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_RECORD) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
 	$(MAKE) floorplan-check utilization clock-report scan-sim reset-sim lane-checks rq-guard-proof \
