@@ -275,9 +275,15 @@ On the routed base the ECO adds the units as synthesis builds them on their
 own, for area, and the join gates, and nothing else. ``eco/joins.py`` lists
 the joins, finds the base nets that they read by register name or by
 function, and places the rule's register on the clock leaf of
-``history_amplitude_fail``. A base cell whose function does not change stays
-as it is, and the repair on the new nets only sizes and buffers. The run
-record of the change order gives the cells of each part.
+``history_amplitude_fail``. Where the base's synthesis keeps no net with a
+function that a join reads, one join gate forms it (two in run 024: the AMP
+and STATUS rows of the register decode, and the history's part in the
+amplitude check). Each other new register takes the leaf of a base register
+near it behind the same clock gates, which for these registers means none. A
+base cell whose function does not change stays as it is, except repair
+buffers whose every load the patch rewires (seven in run 024), and the
+repair on the new nets only sizes and buffers. The run record of the change
+order gives the cells of each part.
 
 Verification
 ------------

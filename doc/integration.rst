@@ -146,7 +146,7 @@ the block is synchronized.
      - notch, west edge
 
 Each clock has its own tree inside the block, from its pin. The clock report
-of run 015 (``make clock-report``, on the sign-off's parasitics) gives the
+of run 024 (``make clock-report``, on the sign-off's parasitics) gives the
 latest arrival at a register or SRAM clock pin as the insertion delay, and
 the spread of the register arrivals as the skew. Both modes give the same
 figures.
@@ -159,24 +159,24 @@ figures.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``eng_clk``
-     - 4.833 / 0.563
-     - 2.681 / 0.300
-     - 1.737 / 0.167
+     - 4.988 / 0.436
+     - 2.762 / 0.220
+     - 1.813 / 0.137
    * - ``hclk``
-     - 1.121 / 0.016
-     - 0.633 / 0.015
-     - 0.428 / 0.013
+     - 1.159 / 0.014
+     - 0.653 / 0.014
+     - 0.438 / 0.012
    * - ``mdm_clk``
-     - 2.496 / 0.114
-     - 1.394 / 0.078
-     - 0.911 / 0.057
+     - 1.805 / 0.040
+     - 1.009 / 0.026
+     - 0.662 / 0.026
 
 The chip's clock tree must balance the block's insertion delay. Each clock
 pin of the block must see the edge earlier than the chip's own registers of
 that clock by the block's mean arrival at its registers (the next table), so
 that the block's registers and the chip's see one edge. If the chip's tree
 treats the block's clock pin as one more sink, the block's engine registers
-lag the chip's by about 4.5 ns at ss, which is nearly half an engine period. The
+lag the chip's by about 4.8 ns at ss, which is nearly half an engine period. The
 Liberty models give the delay of each tree as the clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a tree
 builder can take as the pin's insertion delay.
@@ -232,7 +232,7 @@ with its late arrival for the setup checks and its early arrival for hold.
 The plain SDC writes each budget as a number from the edge at the clock pin
 instead, with the mean late or early arrival added (inputs) or taken off
 (outputs). The means below were measured by ``make handoff`` on the routed
-database of run 015 with the views' own extraction and the 5% derates.
+database of run 024 with the views' own extraction and the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -242,25 +242,25 @@ database of run 015 with the views' own extraction and the 5% derates.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``eng_clk``
-     - 4.082 / 4.511
-     - 2.244 / 2.480
-     - 1.472 / 1.627
+     - 4.314 / 4.768
+     - 2.374 / 2.623
+     - 1.566 / 1.731
    * - ``hclk``
-     - 0.997 / 1.102
-     - 0.558 / 0.617
-     - 0.376 / 0.416
+     - 1.045 / 1.155
+     - 0.585 / 0.647
+     - 0.392 / 0.433
    * - ``mdm_clk``
-     - 2.201 / 2.433
-     - 1.216 / 1.344
-     - 0.793 / 0.876
+     - 1.597 / 1.765
+     - 0.883 / 0.976
+     - 0.577 / 0.638
 
-For example, ``tone_data`` at ss has ``set_input_delay -max 13.433`` and
-``-min 2.201`` against ``mdm_clk`` (run 015). On the database of run 010,
+For example, ``tone_data`` at ss has ``set_input_delay -max 12.765`` and
+``-min 1.597`` against ``mdm_clk`` (run 024). On the database of run 010,
 timed with the plain SDC and the project's driving cells, every input path
 had the sign-off's slack to 1 ps, and the output paths came out 0.02 to
 0.11 ns worse, because the sign-off also credited the clock path that the
 launching register shares with its reference register. That comparison was
-not repeated on run 015.
+not repeated on runs 015 or 024.
 
 The reset ports have no budget. Each is asynchronous, bounded to 10 ns into
 the block's synchronizers and interface resets, with no hold check.
@@ -312,10 +312,10 @@ lockup latch. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it.
 
    * - chains
      - clock
-     - flops per chain (run 015)
+     - flops per chain (run 024)
    * - 0 to 5
      - ``eng_clk``
-     - 3,114 each (chain 1 holds 3,126 in the change-order revision)
+     - 3,054 each (chain 1 holds 3,066 in the change-order revision)
    * - 6
      - ``hclk``
      - 103
@@ -346,7 +346,11 @@ Power
 -----
 
 On the testbench's sustained workload at tt_025C_1v80 the base revision
-takes 266.9 mW (the sign-off's power check, run 015). The figure is an estimate, because the SRAMs' share rests on their
+takes 267.2 mW (the sign-off's power check, run 024), against 266.9 mW in
+run 015 with 3.6% more cell area. The checker's shared product bank switches
+in every cycle of a tone, where the separate multipliers before it held
+still once their operands had settled; that is the likely cause, and power
+by unit was not measured. The figure is an estimate, because the SRAMs' share rests on their
 typical-only Liberty.
 
 
@@ -367,10 +371,13 @@ inside the block, so no port arc depends on them. The reset ports get setup
 arcs to their synchronizers' clocks, which the chip should time as the SDC
 does (10 ns, no hold check).
 
-The views' extraction is the flow's own. On run 015's base database it reads
+The views' extraction is the flow's own. On run 015's base database it read
 the worst setup slack at ss as -0.007 ns (a lane's multiplier path), where
-the sign-off's extraction reads +0.161 ns on that path, so the models'
-slow-corner arcs are slightly pessimistic.
+the sign-off's extraction read +0.161 ns on that path, so the models'
+slow-corner arcs are slightly pessimistic. On run 024's it reads +0.071 ns
+with the plain SDC, where the sign-off reads +0.200 ns register to register
+and +0.008 ns on ``hresetn`` to ``hreadyout`` with its port budgets; that
+path was not compared between the two.
 
 
 Revisions
@@ -399,14 +406,14 @@ bits of the REJECT words. In the base revision the new fields read 0 and
 ignore writes, so software tells the revisions apart by writing a code to
 ``AMP`` bits 6:4 and reading it back. The ECO revision has 12 more flops, all
 on existing ``eng_clk`` leaves, one to a leaf, and they lengthen one engine
-scan chain by 12 (chain 1, 3,126 flops, run 022). Eleven are the two fields
+scan chain by 12 (chain 1, 3,066 flops, run 024). Eleven are the two fields
 in the register file (``u_regs.u_history_fields``). The twelfth is the rule's
 result, ``u_intake.u_checker.u_history_rule.history_ratio_fail``, a register
 at the checker beside ``history_amplitude_fail``, which the verdict reads a
 cycle later. The ECO's timing, power and clock figures are within a few
-picoseconds and milliwatts of the base's (run 022), so the port budgets and
-insertion delays above hold for both. Its worst clock slew is 118.25 ps at
-tt, at one of the new flops, against the base's 118.22 ps (run 022).
+picoseconds and milliwatts of the base's (run 024), so the port budgets and
+insertion delays above hold for both. Its worst clock slew is the base's,
+127.76 ps at tt at the same flop (run 024).
 
 The chip selects a revision by the views that it reads, with no change to
 its own netlist or floorplan. ``make signoff`` builds both, and the views of

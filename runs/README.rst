@@ -258,6 +258,29 @@ deck's.
      - 112,110; ECO 112,241
      - 1.29
      - 59.5%; ECO 59.6%
+   * - 023 (RTL area trials)
+     - baafeb2 (A), a6e00c5 (B), B with ``023_rtl_clock_gates.patch`` (C)
+     - the checker's shared product bank (A, B) and RTL clock gates on the lanes and the Q store (C), each to
+       GDS; B released
+     - +0.017 (A), -0.002 (B), -0.072 (C) (flow)
+     - not recorded
+     - +0.103 to +0.109 (flow)
+     - not recorded
+     - not run
+     - 107,710 (A), 106,219 (B), 113,771 (C)
+     - 1.26 (A), 1.24 (B), 1.24 (C)
+     - 59.1% (A), 58.9% (B), 58.8% (C)
+   * - 024 (release 1.3)
+     - d000c80
+     - both revisions to GDS and whole sign-off; both PASS (139 cells added, 10 moved)
+     - +0.008 (both)
+     - 0.000
+     - +0.082 (base), +0.083 (ECO)
+     - 0
+     - deck 0 (both)
+     - 106,219; ECO 106,351
+     - 1.24
+     - 58.9%; ECO 58.9%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
@@ -265,6 +288,6 @@ Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``007_port_buffers.rst``, ``008_eco_met4_grid.rst``,
 ``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
 ``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``,
-``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``, ``020_release.rst``, ``021_area_trials.rst``, ``022_release.rst``. ``signoff.csv``
-is written by ``signoff run --record`` (base revision: run 013, change-order revision: run 022) and holds the figures that
-later sign-off runs are compared with.
+``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``, ``020_release.rst``, ``021_area_trials.rst``, ``022_release.rst``, ``023_rtl_area.rst``,
+``024_release.rst``. ``signoff.csv`` is written by ``signoff run --record`` (both revisions: run 024) and
+holds the figures that later sign-off runs are compared with.
