@@ -884,19 +884,7 @@ class Patch:
     # clocks and scan of the new registers
 
     def clock_root(self, netlist, net):
-        seen = set()
-        while net not in seen:
-            seen.add(net)
-            driver = netlist.driver.get(net)
-            if not driver or not driver[0]:
-                return net
-            master, pins = netlist.cells[driver[0]]
-            model = self.models[master]
-            inputs = [pin for pin in model.inputs if pin in pins and (pin in model.clocks or model.kind == "logic")]
-            if not inputs:
-                return net
-            net = pins[inputs[0]]
-        return net
+        return self.clock_source(netlist, net)[0]
 
     def clock_source(self, netlist, net):
         """Root of a clock net and the clock gates on the way to it, by instance name, which the base and the
