@@ -6,9 +6,15 @@ THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_BASE_RECORD=--record
 SIGNOFF_ECO_RECORD=--record``. Make exited 0 after 5,482 s. The base RTL is
 the third freeze (commit a6e00c5, run 023), so both revisions' figures were
 written to ``runs/signoff.csv`` in place of those of runs 013 and 022, which
-they cannot match within the record check's 2%. This is the release run. An
-earlier clone of d000c80 stopped at global routing when the disk filled, and
-was started again from scratch.
+they cannot match within the record check's 2%. This is the release run.
+
+Three earlier clean clones did not finish. One of 61c58fe stopped after
+276 s in the change order's patch: on the new base no net carried the
+history's part in the amplitude check, which commit 4c3a248 forms with a
+gate when missing. One of 906142f was stopped in its change order to add
+``SIGNOFF_BASE_RECORD``, before its base reached the sign-off. The first of
+d000c80 stopped at global routing when the disk filled, and was started
+again from scratch.
 
 Base revision
 -------------
