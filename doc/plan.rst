@@ -567,6 +567,7 @@ identity (16384 on the diagonal). Each of 16 rounds does::
         for e = 0 .. c-1:
             d = (sum over i of conj(N[i][e]) * z[i]) >>> 14        per component
             z[i] = z[i] - ((N[i][e] * d) >>> 14)                 per component
+        if M(z) < 64:  z = 0
         z = norm(z)
         n2 = sum over i of zi^2 + zq^2
         s  = isqrt(n2);  r = 2^30 // s  (r = 0 if s = 0)
@@ -577,8 +578,20 @@ identity (16384 on the diagonal). Each of 16 rounds does::
 largest absolute value among its 16 real and imaginary parts, lies in 8192
 to 16384 (16384 only for a component of -16384): with ``b = bitlength(M) -
 14``, each component is shifted right by ``b`` (arithmetic) if ``b > 0``, or
-left by ``-b`` otherwise. A zero vector stays zero. ``isqrt`` is the integer
-square root (floor), and ``//`` is floor division. ``n2`` needs 33 bits and
+left by ``-b`` otherwise. A zero vector stays zero.
+
+A column enters its projections with ``M`` of at least 8192, so a residue
+with ``M`` below 64 has lost more than seven bits to the projections. That
+happens when ``R`` has fewer than four eigenvalues above its rounding, as
+with a single clean ray, and such a residue is rounding error with no
+direction of its own. Scaled up by the second ``norm`` it would put a
+column of noise into ``Q`` that is far from orthogonal to the others, push
+``S`` above ``2^31`` at every scan point and move the first path to the
+start of the scan. The column is therefore set to zero, stays zero in the
+later rounds and takes no part in ``S``. A ray that ``R`` resolves above its
+rounding leaves a larger residue and keeps its column.
+
+``isqrt`` is the integer square root (floor), and ``//`` is floor division. ``n2`` needs 33 bits and
 ``s`` 17. In the scan, ``S`` can exceed ``2^31`` where rounding leaves the
 columns of ``Q`` not quite orthogonal, so it is kept to 35 bits before the
 clamp.

@@ -25,6 +25,7 @@ COLUMNS = 4
 ROUNDS = 16
 SCAN_POINTS = 128
 ONE = 16384
+RESIDUE_LEVEL = 64
 
 REASON_CHANNEL = 0x01
 REASON_HOP = 0x02
@@ -280,6 +281,9 @@ def subspace_round(R, Q):
             projection = [cshift(cmul(N[i][e], d), 14) for i in range(ORDER)]
             z = [(z[i][0] - projection[i][0], z[i][1] - projection[i][1]) for i in range(ORDER)]
 
+        # a residue of rounding only is dropped, not scaled up
+        if max(max(abs(i), abs(q)) for i, q in z) < RESIDUE_LEVEL:
+            z = [(0, 0) for _ in z]
         z = norm_vector(z)
         n2 = sum(zi * zi + zq * zq for zi, zq in z)
         s = isqrt(n2)

@@ -389,10 +389,14 @@ module pbr_music_column #(
 
   // The lanes normalize z as a product with 2^(14 - b), or with 2^(28 - b)
   // and a shift by 14, so that the factor stays within the 16-bit operand.
+  // A residue below 64 is rounding error only, so its factor is 0 and the
+  // column drops out of Q.
   always_ff @(posedge clk) begin
     if (head_state == HEAD_PREPARE) begin
       norm_right <= length >= 5'd14;
-      if (length >= 5'd14) begin
+      if (length < 5'd7) begin
+        norm_factor <= '0;
+      end else if (length >= 5'd14) begin
         norm_factor <= 16'd1 << (5'd28 - length);
       end else begin
         norm_factor <= 16'd1 << (5'd14 - length);
