@@ -185,8 +185,10 @@ reserves. The other reason bits keep their places:
    * - 29
      - ``history``, the rule of this change order
 
-A register write while a tone is in the checker lets the tone use the old or
-the new code, as for every register.
+A register write meets a tone in the checker as the interface gives it
+(Foreshore-PBR interface, section Where requests meet). The ratio is read
+before the code, so one write to ``AMP`` can reach a tone as the old ratio
+with the new code.
 
 
 Differences between the revisions

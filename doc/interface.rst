@@ -203,9 +203,12 @@ and ignore writes.
      - 3:0 ``lanes``, 15:8 ``version``
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, seen on
-``hclk`` within four cycles of the change. ``done`` is set when a procedure's
-five result words are queued, ``reject`` when a REJECT word is queued, and
-``abort`` when an ABORT word is queued.
+``hclk`` within four cycles of the change. ``irq`` falls within three
+``hclk`` cycles of ``eng_rst_n`` falling. After ``hresetn`` rises, it stays
+low for up to eight ``hclk`` cycles and then follows ``IRQ_STATUS &
+IRQ_ENABLE``. ``done`` is set when a procedure's five result words are
+queued, ``reject`` when a REJECT word is queued, and ``abort`` when an ABORT
+word is queued.
 
 The fields reserved for the change order read 0 in this revision. The ECO
 revision uses them for its history rule: ``AMP`` bits 6:4 hold the rule's
@@ -290,10 +293,15 @@ Where requests meet
    * - host reads of profiles while a procedure is processed
      - they return the memory as it is; set ``CTRL.hold`` and wait for
        ``STATUS.processing`` to fall to read a complete set
+   * - ``PEAK`` or ``MUSIC`` write while a procedure is processed
+     - any later part of that procedure, even within one path, may use the
+       new value (the order is free). Set ``CTRL.hold`` and wait for
+       ``STATUS.processing`` to fall to change them between procedures.
    * - peak search, result unit and host on ``u_profile`` port 1
      - fixed priority in that order; the host waits
    * - register write while a tone is in the checker
-     - the tone uses the old or the new value (the order is free)
+     - the tone uses the old or the new value of each field, and the fields
+       are read in different cycles (the order is free)
    * - ``IRQ_STATUS`` write of 1 in the cycle that the engine sets that bit
      - the bit stays set
    * - REJECT or ABORT word and a procedure's result words

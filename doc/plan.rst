@@ -78,10 +78,13 @@ Clocks, resets and modes
      - 31.25 ns
      - tone port and the write side of the tone FIFO
 
-The three clocks are asynchronous to each other. Setup uncertainty is 0.3 ns
-and hold uncertainty 50 ps in every mode. Timing is signed off at
-ss_100C_1v60 with maximum RC and ff_n40C_1v95 with minimum RC, with 5% OCV,
-and 10% on the SRAMs, whose Liberty is typical only.
+Each clock runs at its period in the table. The reset drain and the minimum
+reset lengths are derived from these periods. The three clocks are
+asynchronous to each other, and ``hclk`` and ``mdm_clk`` may stop between
+transfers while no reset is asserted. Setup uncertainty is 0.3 ns and hold
+uncertainty 50 ps in every mode. Timing is signed off at ss_100C_1v60 with
+maximum RC and ff_n40C_1v95 with minimum RC, with 5% OCV, and 10% on the
+SRAMs, whose Liberty is typical only.
 
 There are two modes. ``func`` is the mission mode. ``shift`` is scan shift at
 25 MHz (40 ns) on all three clock ports with ``scan_en`` and ``scan_mode`` at
@@ -152,13 +155,16 @@ Resets of one domain alone
    * - ``eng_rst_n`` alone
      - Within three ``mdm_clk`` cycles ``tone_ready`` falls and the FIFO
        write side empties. Within three ``hclk`` cycles the AHB side answers
-       every new access with ERROR, and an access waiting for the engine ends
-       with ERROR. Then the engine resets: registers return to their reset
-       values, every slot is free and all received bits are clear, the reject
-       queue and result buffer are empty, and ``res_valid`` and ``rej_valid``
-       are low. The hop and profile memories keep their contents. Tone and
-       reflector words count as unwritten, since every received bit is
-       clear.
+       every new access with ERROR, an access waiting for the engine ends
+       with ERROR, and ``irq`` falls. Two cycles after the port falls the
+       FIFO read side goes down, so an open procedure is closed as aborted
+       (cause 1). Its ABORT word leaves only if the stream takes it before
+       the engine resets. Then the engine resets: registers return to their
+       reset values, every slot is free and all received bits are clear, the
+       reject queue and result buffer are empty, and ``res_valid`` and
+       ``rej_valid`` are low. The hop and profile memories keep their
+       contents. Tone and reflector words count as unwritten, since every
+       received bit is clear.
    * - ``hresetn`` alone
      - The AHB side returns to idle with ``hreadyout`` high and ``hresp``
        OKAY, and ``irq`` is low. The engine side of the bridge drops a
@@ -167,9 +173,10 @@ Resets of one domain alone
        no reset. Engine registers keep their values.
    * - ``mdm_rst_n`` alone
      - ``tone_ready`` is low. The FIFO read side empties on the engine clock
-       (tones still in it are dropped),
-       an open procedure is closed as aborted (an ABORT word is queued), and
-       the engine otherwise keeps running.
+       (tones still in it are dropped), and the engine otherwise keeps
+       running. An open procedure is closed as aborted. Its ABORT word is
+       queued as soon as the engine sees the modem down (within three engine
+       cycles), the tone in flight has ended and the queue has a free entry.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,8 +309,11 @@ previous tone's handling has ended, the reject queue has room for every word
 that this tone can cause (its REJECT, and an ABORT when a first tone finds a
 procedure open), and, for a first tone, the target slot is free. An ABORT for
 the tone interface going down waits for a free entry, and no tone is popped
-meanwhile. Tones are therefore at least 11 cycles apart. Cycle 0 is the pop.
-The tone is registered in cycle 0 and handled as follows.
+meanwhile. Tones are therefore at least 11 cycles apart. With the FIFO empty
+and the intake idle, a tone is popped and registered on the fourth
+``eng_clk`` edge after its handshake (the fifth if the pointer's
+synchronizer misses the first). Cycle 0 is the pop. The tone is registered
+in cycle 0 and handled as follows.
 
 1. ``quality`` below ``QUALITY.min`` (reset value 1): the tone only counts
    for the step and flags. Nothing is written, no test runs, and no reject is
@@ -487,10 +497,12 @@ Reject queue
 ~~~~~~~~~~~~
 
 REJECT and ABORT words wait in a four-entry queue in front of the result
-stream. A queued word goes out ahead of processing results, between any two
-words of a procedure's results. The intake pops only when the queue has room
-for the tones already in flight plus the one it pops, so no reject word is
-ever lost, and ``rej_valid`` never waits for ``res_ready``.
+stream. The word held on ``res_data`` is not one of the four entries, so
+five words can wait in all. A queued word goes out ahead of processing
+results, between any two words of a procedure's results. The intake pops
+only when the queue has room for the tones already in flight plus the one it
+pops, so no reject word is ever lost, and ``rej_valid`` never waits for
+``res_ready``.
 
 
 Processing

@@ -131,7 +131,7 @@ split inside the pair is free. Outward signals of the pair:
        registered
    * - ``rej_event``, ``rej_event_path[1:0]``, ``rej_event_channel[6:0]``
      - out
-     - verdict pulse of a rejected tone in cycle 7 (the result unit
+     - verdict pulse of a rejected tone in cycle 10 (the result unit
        registers it onto ``rej_valid``)
    * - ``queue_push``, ``queue_word[63:0]``
      - out
