@@ -14,35 +14,48 @@ import gen_cases
 import pbr_model as model
 
 
-def residual_columns(case):
-    """Runs the case and counts columns of at most 3 LSB with a negative part after their projections."""
-    norms = []
-    plain = model.norm_vector
+class RecordedLevel(int):
+    """The residue level, keeping every residue that the rule compares with it."""
 
-    def recorded(vector):
-        norms.append(vector)
-        return plain(vector)
+    def __init__(self, value):
+        self.residues = []
 
-    model.norm_vector = recorded
+    def __gt__(self, residue):
+        self.residues.append(residue)
+        return int.__gt__(self, residue)
+
+
+def dropped_residues(case):
+    """Runs the case and gives the residues that the residue rule set to zero."""
+    plain = model.RESIDUE_LEVEL
+    level = RecordedLevel(plain)
+    model.RESIDUE_LEVEL = level
     try:
-        engine = case.run()
+        case.run()
     finally:
-        model.norm_vector = plain
+        model.RESIDUE_LEVEL = plain
 
-    # Each column is normalized twice, the second time after its projections.
-    count = 0
-    for vector in norms[1::2]:
-        parts = [part for element in vector for part in element]
-        if 0 < max(abs(part) for part in parts) <= 3 and min(parts) < 0:
-            count += 1
-    return engine, count
+    # A zero residue is a column dropped in an earlier round.
+    return [residue for residue in level.residues if 0 < residue < plain]
+
+
+def first_paths_within(case, bins):
+    def check(engine):
+        for entry in engine.trace:
+            scene = case.truth[entry["number"]]
+            for path, result in enumerate(entry["paths"]):
+                delay = model.first_path_delay(result["m0"], result["t1"]) / 16
+                if not result["valid"] or abs(delay - scene.direct_delay(path)) > bins:
+                    return False
+        return True
+    return check
 
 
 # With a single ray and no added noise R has one eigenvalue above its
 # rounding. Columns 1 to 3 are then close to column 0, and what their
-# projections leave is a few LSB, so their second norm shifts by 12 bits or
-# more and depends on the low bits of the largest part. The rounding of the
-# tone words is the only noise.
+# projections leave is 1 to 3 LSB, well below the residue level, so the rule
+# sets them to zero in the first round and Q keeps column 0 only. The
+# rounding of the tone words is the only noise.
 def case_rank_one():
     case = gen_cases.Case("rank_one", 7, 1111, 0.0)
     case.hop, sequences = gen_cases.make_hop(case.rng)
@@ -52,17 +65,45 @@ def case_rank_one():
     sequence = rng.randrange(8)
     case.add(gen_cases.Scene(rays), gen_cases.procedure_specs(sequence, sequences[sequence]), 0)
 
-    engine, count = residual_columns(case)
-    case.intents.append((f"{count} columns of at most 3 LSB with a negative part after their projections",
-                         lambda engine: count >= 8))
+    residues = dropped_residues(case)
+    largest = max(residues, default=0)
+    case.intents.append((f"{len(residues)} columns set to zero by the residue rule, from residues of at most "
+                         f"{largest} LSB",
+                         lambda engine: len(residues) == (model.COLUMNS - 1) * gen_cases.PATHS and largest <= 3))
     case.intents.append(("every path valid",
                          lambda engine: all(result["valid"] for entry in engine.trace
                                             for result in entry["paths"])))
     return case
 
 
+CLEAN_AMPLITUDE = 12000.0
+CLEAN_NOISE = (0.0, 30.0, 60.0)
+
+
+# One ray per path at phase 0 and no frequency offset, so the tone product of
+# channel k is 12000 exp(-j 2 pi k d / 128) plus the noise of its procedure.
+# The local tones of 14000 to 16000 keep the reflector tones below 28,100,
+# clear of the clip. R is close to rank one, and before the residue rule
+# every first path of this case came out 1.5 to 4.9 bins early.
+def case_clean_path():
+    case = gen_cases.Case("clean_path", 808, 0, 0.0)
+    case.hop, sequences = gen_cases.make_hop(case.rng)
+    case.writes.append((0x000, gen_cases.CTRL_RUN))
+    rng = case.rng
+    for number, noise in enumerate(CLEAN_NOISE):
+        case.modem.noise = noise
+        rays = [[(rng.uniform(4.0, 94.0), CLEAN_AMPLITUDE, 0.0)] for _ in range(gen_cases.PATHS)]
+        case.add(gen_cases.Scene(rays), gen_cases.procedure_specs(0, sequences[0]), number)
+
+    case.intents.append(("no tone rejected", lambda engine: not engine.queue_words))
+    case.intents.append(("every path valid, its first path within one bin of its ray",
+                         first_paths_within(case, 1.0)))
+    return case
+
+
 CASES = {
     "rank_one": case_rank_one,
+    "clean_path": case_clean_path,
 }
 
 
