@@ -92,7 +92,7 @@
       "+test=reset_eng +verilator+rand+reset+2",
       "+test=reset_ahb +verilator+rand+reset+2",
       "+test=reset_mdm +verilator+rand+reset+2",
-      "+test=reset_all +case=rank_one +verilator+rand+reset+2"
+      "+test=reset_all +case=rank_one,clean_path +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

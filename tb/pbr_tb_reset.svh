@@ -428,7 +428,7 @@
     reset_all_tone_sweep();
     reset_all_access_sweep();
     reset_all_alone();
-    reset_all_case();
+    reset_all_cases();
   endtask
 
   // all three ports falling together, from 10 engine cycles before a tone handshake to 18 after
@@ -561,18 +561,43 @@
 
   // A model case after the last engine reset shows that nothing of the
   // random start or of the resets reaches the results.
-  task automatic reset_all_case();
+  task automatic reset_all_case(input string name);
     int sent;
     predict_on = 1'b0;
     stream_clear();
-    load_case(case_name);
+    load_case(name);
     case_program(32'h0);
     sink_mode = SINK_RANDOM;
     sink_ready_percent = 70;
-    allow_time(case_time_ns(case_words_of(WORD_HEADER)), {case_name, " after the resets"});
+    allow_time(case_time_ns(case_words_of(WORD_HEADER)), {name, " after the resets"});
     tone_stream(case_tone_list(), GAP_RANDOM, 0, sent);
-    finish_streams(case_time_ns(case_words_of(WORD_HEADER)), case_name);
+    finish_streams(case_time_ns(case_words_of(WORD_HEADER)), name);
     sink_mode = SINK_READY;
-    profile_check(case_name, 1'b0, 1);
-    case_final_checks(0, case_name);
+    profile_check(name, 1'b0, 1);
+    case_final_checks(0, name);
+  endtask
+
+  // +case may name several cases, separated by commas. Each case after the
+  // first starts from an engine reset of its own, because its expected words
+  // number the procedures from 0.
+  task automatic reset_all_cases();
+    string names [$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= case_name.len(); i++) begin
+      if (i == case_name.len() || case_name[i] == ",") begin
+        names.push_back(case_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        allow_time(50000.0, {names[i], " engine reset"});
+        pulse_eng_reset(250.0);
+        wait_ports_up({names[i], " after eng_rst_n"});
+        check_engine_cleared({names[i], " after eng_rst_n"});
+      end
+      reset_all_case(names[i]);
+    end
   endtask
