@@ -27,9 +27,9 @@ PATHS = 4
 CTRL_RUN = 0x3D
 
 # Noise per component in LSB of the two-way product. The physical cases use
-# 150 LSB (about 27 dB on a direct ray of 5000), because the specified subspace
-# arithmetic needs four eigenvalues of R clear of its rounding. With a few LSB
-# the columns lose their orthogonality and the first path comes out early.
+# 150 LSB, about 27 dB on a direct ray of 5000, and the others 3 LSB. The
+# first paths land within a bin of the direct ray at both levels, since the
+# subspace iteration drops the columns that are left as rounding.
 NOISE_PHYSICAL = 150.0
 NOISE_SMALL = 3.0
 

@@ -82,9 +82,10 @@ CLEAN_NOISE = (0.0, 30.0, 60.0)
 
 # One ray per path at phase 0 and no frequency offset, so the tone product of
 # channel k is 12000 exp(-j 2 pi k d / 128) plus the noise of its procedure.
-# The local tones of 14000 to 16000 keep the reflector tones below 28,100,
-# clear of the clip. R is close to rank one, and before the residue rule
-# every first path of this case came out 1.5 to 4.9 bins early.
+# The local tones of 14000 to 16000 leave the reflector tones at about
+# 24,600 to 28,100, clear of the clip. R is close to rank one, and without
+# the residue rule every first path of the case comes out 1.7 to 4.9 bins
+# early.
 def case_clean_path():
     case = gen_cases.Case("clean_path", 808, 0, 0.0)
     case.hop, sequences = gen_cases.make_hop(case.rng)
