@@ -330,3 +330,20 @@ Later changes of the architecture
        commit 27294af, every output equal in every cycle) and
        ``checker-compare-bad``; the checker's assertion on tone spacing; the
        bench
+   * - A7. With one clean ray on each path at 0 to 60 LSB of noise, ``R``
+       is close to rank one and the projections leave columns 1 to 3 a few
+       LSB of rounding. The second ``norm`` scaled that up into columns far
+       from orthogonal to column 0, ``S`` exceeded ``2^31`` over most of
+       the scan and ``D`` was clamped to 0 there. In ``clean_path`` every first
+       path came out 1.7 to 4.9 bins early (mean -3.6 bins), with ``D = 0``
+       on all 12 paths and ``t1 = 0`` on six. The error is always early,
+       which is the unsafe side for secure ranging.
+     - high
+     - The subspace iteration sets a column to zero when its residue after
+       the projections has ``M`` below 64, so the column stays zero and
+       takes no part in ``S`` (the specification, "Subspace iteration").
+       The column chain gives such a column a norm factor of 0. In the noise
+       study a single ray lands within a bin at every level from 0 to 400.
+     - ``clean_path`` in the model (every first path within a bin) and in
+       the ``reset_all`` run of the bench, after ``rank_one`` (columns 1 to
+       3 set to zero from residues of 1 to 3 LSB)
