@@ -1,7 +1,7 @@
 diff -ruN -x pbr_tb_history.svh -x pbr_tb_history_burst.svh a/tb/foreshore_pbr_tb.sv b/tb/foreshore_pbr_tb.sv
 --- a/tb/foreshore_pbr_tb.sv
 +++ b/tb/foreshore_pbr_tb.sv
-@@ -90,6 +90,8 @@
+@@ -91,6 +91,8 @@
    `include "pbr_tb_tone.svh"
    `include "pbr_tb_case.svh"
    `include "pbr_tb_host.svh"
@@ -10,7 +10,7 @@ diff -ruN -x pbr_tb_history.svh -x pbr_tb_history_burst.svh a/tb/foreshore_pbr_t
    `include "pbr_tb_reset.svh"
    `include "pbr_tb_first_cycle.svh"
  
-@@ -159,6 +161,14 @@
+@@ -160,6 +162,14 @@
      if (test_name == "host") begin
        tests_claimed++;
        test_host();

@@ -2,7 +2,8 @@
 
 // Foreshore-PBR top-level bench. Each run is one test chosen by +test, with
 // model cases read from tests/cases and zero-data procedures predicted here.
-// Stream, AHB and tone port rules are checked in every run.
+// Stream, AHB and tone port rules and the latency of every rejected tone
+// are checked in every run.
 module foreshore_pbr_tb;
   import pbr_tb_pkg::*;
 
@@ -199,5 +200,9 @@ module foreshore_pbr_tb;
       finish_bench();
     end
   end
+
+  // The reject latency monitor comes last, so that its processes leave the
+  // random seeds of the processes above as they were.
+  `include "pbr_tb_reject.svh"
 
 endmodule

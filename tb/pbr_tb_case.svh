@@ -309,102 +309,8 @@
     case_final_checks(1, "slots");
   endtask
 
-  // queue occupancy as seen from outside, counting an ABORT from the tone that causes it
-  function automatic int queue_occupancy(input realtime at);
-    int count;
-    count = 0;
-    foreach (rej_events[i]) if (rej_events[i].at <= at) count++;
-    foreach (abort_cause_times[i]) if (abort_cause_times[i] <= at) count++;
-    foreach (queue_taken_time[i]) if (queue_taken_time[i] <= at) count--;
-    return count;
-  endfunction
-
-  function automatic int occupancy_peak(input realtime from, input realtime to);
-    int peak;
-    int level;
-    peak = queue_occupancy(from);
-    foreach (rej_events[i]) begin
-      if (rej_events[i].at > from && rej_events[i].at <= to) begin
-        level = queue_occupancy(rej_events[i].at);
-        if (level > peak) peak = level;
-      end
-    end
-    foreach (abort_cause_times[i]) begin
-      if (abort_cause_times[i] > from && abort_cause_times[i] <= to) begin
-        level = queue_occupancy(abort_cause_times[i]);
-        if (level > peak) peak = level;
-      end
-    end
-    return peak;
-  endfunction
-
-  function automatic int procedures_outstanding(input realtime at);
-    int count;
-    count = 0;
-    foreach (tone_log_word[i]) if (tone_log_time[i] <= at && tone_log_word[i][76]) count++;
-    foreach (header_time[i]) if (header_time[i] <= at) count--;
-    foreach (queue_got[i]) if (queue_taken_time[i] <= at && queue_got[i][63:60] == WORD_ABORT) count--;
-    return count;
-  endfunction
-
-  // With the FIFO empty and the queue free, a rejected tone pops within the
-  // crossing allowance of its handshake and rej_valid follows within 12
-  // cycles of the pop. The allowance is one mdm_clk cycle for the write
-  // pointer, three engine cycles for the two-stage synchronizer and one for
-  // the pop decision.
-  function automatic void check_reject_bound(output int checked);
-    real bound;
-    real latency;
-    real worst;
-    realtime window;
-    int rejects;
-    int tone_index;
-    logic [63:0] word;
-    bound = mdm_period + 16.0 * eng_period;
-    window = 300.0 * eng_period;
-    checked = 0;
-    rejects = 0;
-    worst = 0.0;
-    foreach (queue_got[k]) begin
-      word = queue_got[k];
-      if (word[63:60] != WORD_REJECT) continue;
-      tone_index = -1;
-      foreach (tone_log_word[i]) begin
-        if (tone_log_procedure[i] == int'(word[59:52]) && int'(tone_log_word[i][72:71]) == int'(word[51:50]) &&
-            tone_log_step[i] == int'(word[42:36]) && tone_index < 0)
-          tone_index = i;
-      end
-      if (tone_index < 0 || rejects >= rej_events.size()) begin
-        fail($sformatf("backpressure: no handshake found for %s", describe(word)));
-        rejects++;
-        continue;
-      end
-      latency = rej_events[rejects].at - tone_log_time[tone_index];
-      rejects++;
-      if (occupancy_peak(tone_log_time[tone_index] - window, tone_log_time[tone_index]) > 1) continue;
-      if (tone_log_word[tone_index][76] && procedures_outstanding(tone_log_time[tone_index]) >= TONE_SLOTS) continue;
-      if (tone_low_times.size() > 0) begin
-        bit low_near;
-        low_near = 1'b0;
-        foreach (tone_low_times[i]) begin
-          if (tone_low_times[i] >= tone_log_time[tone_index] - window && tone_low_times[i] <= tone_log_time[tone_index])
-            low_near = 1'b1;
-        end
-        if (low_near) continue;
-      end
-      checked++;
-      if (latency > worst) worst = latency;
-      if (latency > bound)
-        fail($sformatf("backpressure: rej_valid %0.1f ns after the handshake of %s, bound %0.1f ns", latency,
-                       describe(word), bound));
-    end
-    note("backpressure", $sformatf("%0d of %0d rejected tones within %0.1f ns of their handshake, worst %0.1f ns",
-                                   checked, rejects, bound, worst));
-  endfunction
-
   task automatic test_backpressure();
     int sent;
-    int checked;
     int last_index;
     int held_rejects;
     realtime release_time;
@@ -414,7 +320,6 @@
     last_index = -1;
     for (int i = 0; i < case_tone_count && last_index < 0; i++) if (case_tones[i][77]) last_index = i;
     if (last_index < 0) give_up("backpressure: the case has no complete procedure");
-    tone_low_record = 1'b1;
     sink_mode = SINK_HOLD;
     release_time = FAR;
     allow_time(case_time_ns(case_words_of(WORD_HEADER) + 1), "backpressure");
@@ -440,8 +345,6 @@
     note("backpressure", $sformatf("res_ready low for %0.0f ns, %0d rejects meanwhile, tone port blocked for up to %0d cycles",
                                    release_time - tone_log_time[0], held_rejects, tone_block_longest));
     if (held_rejects == 0) fail("backpressure: no tone was rejected while res_ready was low");
-    check_reject_bound(checked);
-    if (checked == 0) fail("backpressure: no rejected tone met the conditions of the rej_valid bound");
     profile_check("backpressure", 1'b0, 1);
     case_final_checks(0, "backpressure");
   endtask

@@ -4,7 +4,6 @@
   expect_t stream_expect [2][$];
   int stream_index [2] = '{0, 0};
   logic [63:0] queue_got [$];
-  realtime queue_taken_time [$];
   logic [63:0] result_got [$];
   realtime header_time [$];
   longint header_cycle [$];
@@ -120,7 +119,6 @@
       stream_index[stream] = 0;
     end
     queue_got.delete();
-    queue_taken_time.delete();
     result_got.delete();
     header_time.delete();
     header_cycle.delete();
@@ -168,7 +166,6 @@
     case (word[63:60])
       WORD_REJECT, WORD_ABORT: begin
         queue_got.push_back(word);
-        queue_taken_time.push_back($realtime);
         stream_compare(0, word);
         if (word[63:60] == WORD_ABORT) abort_offer_time = offered;
         if (word[63:60] == WORD_REJECT) begin
@@ -177,6 +174,7 @@
           end else begin
             event_seen = rej_events[rej_matched];
             rej_matched++;
+            reject_pair(word, event_seen.at);
             if (event_seen.path != int'(word[51:50]) || event_seen.channel != int'(word[49:43]))
               fail($sformatf("rej_valid at %0.1f ns gave path %0d channel %0d, its word is %s", event_seen.at,
                              event_seen.path, event_seen.channel, describe(word)));

@@ -14,15 +14,12 @@
   int tone_list_resets = 0;
   int tone_block_run = 0;
   int tone_block_longest = 0;
-  bit tone_low_record = 1'b0;
-  realtime tone_low_times [$];
 
   // handshake log
   logic [79:0] tone_log_word [$];
   realtime tone_log_time [$];
   int tone_log_procedure [$];
   int tone_log_step [$];
-  realtime abort_cause_times [$];
 
   // tone_ready must be low while the modem domain or the engine is down
   function automatic bit tone_port_down();
@@ -47,7 +44,6 @@
       end else begin
         tone_block_run = 0;
       end
-      if (tone_low_record && tone_ready !== 1'b1) tone_low_times.push_back($realtime);
     end
   end
 
@@ -80,7 +76,6 @@
     tracker.result_words.delete();
     tone_log_procedure.push_back(tracker.tone_orphan ? -1 : tracker.tone_procedure);
     tone_log_step.push_back(tracker.tone_step);
-    if (tracker.tone_aborted) abort_cause_times.push_back($realtime - SETTLE);
     if (predict_on) begin
       predictor.tone(word);
       take_predictions(predict_optional || (eng_rst_n !== 1'b1), predict_group);

@@ -63,6 +63,7 @@
   endfunction
 
   task automatic finish_bench();
+    reject_latency_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
