@@ -330,9 +330,10 @@ covers:
 - the count read at 0, 254, 255 and again at 255 after one more history
   reject, then cleared to 0 and read at 1 after the next;
 - ``AMP`` read back after each code is written;
-- ``rej_valid`` of each tone that the rule rejects after an idle engine,
-  against the base testbench's bound (one ``mdm_clk`` cycle and 16 engine
-  cycles from the handshake, which holds 12 cycles after the pop).
+- at least seven tones that the rule rejects after an idle engine, each
+  sent alone. Their ``rej_valid``, like that of every rejected tone in every
+  run, must come at most 12 engine cycles after the tone's pop, which the
+  testbench places from the ports.
 
 The host run fails on the base RTL (11 mismatches in the burst, whose
 missing REJECT words then end the run), which shows that the cases reach the
