@@ -287,7 +287,7 @@ ci: floorplan-check-bad utilization-bad model-check
 	{ taskset -c $(CI_CPUS) $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 \
 		--out $(CI_SIGNOFF)/function && \
 	  $(MAKE) CPUS=$(CI_CPUS) lane-checks rq-guard-proof rq-guard-proof-bad checker-compare checker-compare-bad \
-		eco-bench eco-bench-stale eco-model-check; } \
+		reject-latency-bad eco-bench eco-bench-stale eco-model-check; } \
 		> $(CI_LOG)/function.log 2>&1 & function=$$!; \
 	$(MAKE) gds picture layout-picture early floorplan-check utilization || status=1; \
 	wait $$function || status=1; \
@@ -464,6 +464,26 @@ checker-compare-bad: $(CHECKER_SIM)/pbr_checker_reference.sv
 		! bash scripts/sim_verdict.sh checker-compare $(CHECKER_SIM)/close.log $$?
 	grep -q "checker compare: .* differ at" $(CHECKER_SIM)/close.log
 	@echo "checker-compare refused tones closer than eleven cycles, as it must"
+
+# The bench checks every rej_valid against the pop of its tone. With the limit lowered from 12 cycles to 10,
+# the RTL's 11 must fail the attacks case on the latency alone.
+REJECT_BAD = $(BUILD_SIM)/reject
+REJECT_BAD_LOG = $(REJECT_BAD)/limit_10.log
+
+.PHONY: reject-latency-bad
+reject-latency-bad:
+	@mkdir -p $(REJECT_BAD)
+	sources="$$($(BENCH_SOURCES))"; \
+	$(call SIMULATE,foreshore_pbr_tb,$(SRAM_MODELS) $$sources +test=case +case=attacks +reject_limit=10 +period_ns=10) \
+		> $(REJECT_BAD_LOG) 2>&1 < /dev/null; \
+	late=$$(grep -c "reject latency: rej_valid at .* comes 11 cycles after the pop of REJECT" $(REJECT_BAD_LOG)); \
+	grep -h "^CHECK reject latency" $(REJECT_BAD_LOG); \
+	if grep -q "^BENCH FAIL" $(REJECT_BAD_LOG) && [ "$$late" -gt 0 ] && \
+			grep -q "^$$late mismatches in test case$$" $(REJECT_BAD_LOG); then \
+		echo "reject-latency-bad: $$late verdicts 11 cycles after the pop failed the limit of 10, as they must"; \
+	else \
+		echo "reject-latency-bad: the run did not fail on the latency alone, see $(REJECT_BAD_LOG)"; exit 1; \
+	fi
 
 # Static drop of a layout before routing, to judge a power grid with the instance powers and feed points
 # of an earlier sign-off run: make drop-study DROP_DB=... [DROP_FROM=build/signoff/foreshore_pbr]
