@@ -143,45 +143,46 @@ diff -ruN a/rtl/pbr_history_fields.sv b/rtl/pbr_history_fields.sv
 +endmodule
 diff -ruN a/rtl/pbr_history_rule.sv b/rtl/pbr_history_rule.sv
 --- a/rtl/pbr_history_rule.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/pbr_history_rule.sv	2026-12-25 21:38:13.723837906 +0000
-@@ -0,0 +1,43 @@
++++ b/rtl/pbr_history_rule.sv	2026-12-26 08:24:13.000000000 +0000
+@@ -0,0 +1,44 @@
 +// History rule of the change order
 +//
-+// A tone fails when its magnitude departs from its history's by more than
-+// the fraction that the code sets. Bits 15:8 of the two magnitudes are
-+// compared, and the result is registered with the checker's amplitude
-+// compares, so the verdict reads it from a flop.
++// A tone fails when its magnitude m(y) departs from its history's m(h) by more
++// than L = m(h) >> (8 - k), where k is the code and 0 turns the rule off. The
++// whole magnitudes are compared, and the result is registered with the
++// checker's amplitude compares, so the verdict reads it from a flop.
 +module pbr_history_rule (
 +  input  logic        clk,
-+  /* verilator lint_off UNUSEDSIGNAL */
-+  // the rule reads bits 15:8 of each magnitude
 +  input  logic [15:0] y_magnitude,
 +  input  logic [15:0] history_magnitude,
-+  /* verilator lint_on UNUSEDSIGNAL */
 +  input  logic [2:0]  history_ratio,
 +  output logic        history_ratio_fail
 +);
 +
-+  // Eight bits hold the whole range of a magnitude, so no tone is left out.
-+  // The extra step in the limit covers the dropped low bits, so a tone that
-+  // is within the ratio at full precision is never rejected. Each side is
-+  // y - h - L - 2 in 10 bits, one sum of three terms (y + ~h + ~L), which is
-+  // not negative when y lies above h + L + 1. The two sums run side by side,
-+  // since a difference followed by a compare was too deep for the cycle at
-+  // the slow corner.
-+  logic [7:0] y_reduced;
-+  logic [7:0] history_reduced;
-+  logic [6:0] history_limit;
-+  logic [9:0] history_above;
-+  logic [9:0] history_below;
-+  logic       history_outside;
++  // L is floor(m(h) / 2^(8 - k)), and since the departure is a whole number it
++  // exceeds L exactly when it exceeds m(h) / 2^(8 - k). The tone lies above
++  // h + L when y + ~h + ~L + 1 reaches 2^17, and below h - L when
++  // ~y + h + ~L + 1 does. The two sums have the same sum bits (y ^ h ^ L), so
++  // we keep them in carry-save form and take only the carry out of each. A
++  // difference followed by compares is too deep for one cycle at the slow
++  // corner, counting the path from AMP.history_ratio in the register file.
++  logic [14:0] history_limit;
++  logic [15:0] limit;
++  logic [15:0] sum_bits;
++  logic [15:0] above_carries;
++  logic [15:0] below_carries;
++  logic [17:0] above;
++  logic [17:0] below;
++  logic        history_outside;
 +
-+  assign y_reduced = y_magnitude[15:8];
-+  assign history_reduced = history_magnitude[15:8];
-+  assign history_limit = history_reduced[7:1] >> ~history_ratio;
-+  assign history_above = 10'(y_reduced) - 10'(history_reduced) - 10'(history_limit) - 10'd2;
-+  assign history_below = 10'(history_reduced) - 10'(y_reduced) - 10'(history_limit) - 10'd2;
-+  assign history_outside = (history_ratio != 3'd0) && (!history_above[9] || !history_below[9]);
++  assign history_limit = history_magnitude[15:1] >> ~history_ratio;
++  assign limit = {1'b0, history_limit};
++  assign sum_bits = y_magnitude ^ history_magnitude ^ limit;
++  assign above_carries = (y_magnitude & ~history_magnitude) | (y_magnitude & ~limit) | (~history_magnitude & ~limit);
++  assign below_carries = (~y_magnitude & history_magnitude) | (~y_magnitude & ~limit) | (history_magnitude & ~limit);
++  assign above = 18'(sum_bits) + 18'({above_carries, 1'b1});
++  assign below = 18'(sum_bits) + 18'({below_carries, 1'b1});
++  assign history_outside = (history_ratio != 3'd0) && (above[17] || below[17]);
 +
 +  always_ff @(posedge clk) begin
 +    history_ratio_fail <= history_outside;
