@@ -62,7 +62,7 @@ $(ECO_SOURCE_JSON): $(ECO_PATCHES) eco/design_json.py
 
 # The change order's cases live in tests/cases beside the base's, and only the patched generator
 # writes them.
-ECO_CASES = history history_burst
+ECO_CASES = history history_burst history_weak
 
 eco-cases: eco-source
 	python3 $(ECO_SOURCE)/model/gen_cases.py --out tests/cases $(ECO_CASES)

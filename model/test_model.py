@@ -19,7 +19,7 @@ CASES = HERE.parent / "tests" / "cases"
 
 # The change order's cases hold host accesses between their tones and expect the history rule, which
 # this model has neither of. The ECO revision's model replays them.
-CHANGE_ORDER_CASES = ("history", "history_burst")
+CHANGE_ORDER_CASES = ("history", "history_burst", "history_weak")
 
 
 def tone_vector(delay, amplitude=5000.0, noise=0.0, seed=1, channels=model.CHANNELS):
