@@ -22,14 +22,17 @@ bench["files"] = moved(bench["files"])
 bench["inc"] = moved(bench["inc"])
 bench["data"] = moved(bench["data"])
 
-# The host run goes on with the history burst and the history case, which keeps the runs at twelve.
+# The host run goes on with the history burst and the history case. A second host run takes the weak
+# histories in place of the history case, because only the history test plays host accesses between
+# tones and expects history rejects in STATUS.
 runs = []
 for run in bench["plusargs"]:
     if run == "+test=host":
         run = "+test=host +case=history"
-    if "+case=" in run:
-        run += f" +cases={SOURCE}/tests/cases"
     runs.append(run)
+    if run == "+test=host +case=history":
+        runs.append("+test=host +case=history_weak")
+runs = [run + f" +cases={SOURCE}/tests/cases" if "+case=" in run else run for run in runs]
 bench["plusargs"] = runs
 design["bench"] = bench
 
