@@ -20,83 +20,75 @@ The rule
 --------
 
 The rule works on the magnitudes ``m(y)`` of the tone and ``m(h)`` of its
-history, as the specification defines them. Both are reduced to their bits
-15:8, and all of the arithmetic is on unsigned integers::
+history, as the specification defines them, in all of their 16 bits. The
+code ``k`` in ``AMP.history_ratio`` stands for the fraction ``r = 2^(k-8)``
+of the history magnitude, and all of the arithmetic is on unsigned
+integers::
 
-    M(y) = m(y) >> 8,   M(h) = m(h) >> 8
     k    = AMP.history_ratio          (1 to 7, and 0 turns the rule off)
-    T    = M(h) >> (8 - k)
-    fail when M(y) > M(h) + T + 1  or  M(y) < M(h) - T - 1
+    L    = m(h) >> (8 - k)
+    fail when |m(y) - m(h)| > L
 
-The sums are formed in 10 bits, and ``M(h) - T - 1`` is compared as a signed
-number, so it can go below 0 without wrapping. Bits 15:8 are all of a
-magnitude above the dropped bits, so the rule applies to every tone however
-strong.
-
-Code ``k`` stands for the fraction ``r = 2^(k-8)`` of the history magnitude,
-and the extra step in the limit covers the dropped bits. A tone is rejected
-only when ``|m(y) - m(h)|`` is more than ``r * m(h)``, and it is always
-rejected when the difference is more than ``r * m(h) + 511``. Both bounds
-follow from ``m = 256 * M + e`` with ``0 <= e <= 255``, and from
-``T <= r * M(h)`` and ``T + 1 >= r * (M(h) + 1)``, which hold for the floor
-of a shift::
-
-    fail above:  m(y) - m(h)    >= 256 * (M(h) + T + 2) - (256 * M(h) + 255)
-                                >  256 * (T + 1)  >=  r * 256 * (M(h) + 1)  >  r * m(h)
-    pass:        |m(y) - m(h)|  <= 256 * |M(y) - M(h)| + 255  <=  256 * T + 511
-                                <= r * 256 * M(h) + 511  <=  r * m(h) + 511
-
-A failure below gives the same bound on ``m(h) - m(y)``. The band of 511 is
-10% of a history of 5000 and 1.4% of one of 36000, so the rule is lenient on
-weak tones and close to exact on strong ones. Bits 15:8 keep the rule within
-the cells and the cycle that the change order allows.
+``L`` is ``r * m(h)`` rounded down, and the departure is a whole number, so
+it exceeds ``L`` exactly when it exceeds ``r * m(h)``. The rule therefore
+rejects a tone exactly when it departs from its history by more than the
+fraction, however weak or strong the history is, and a tone passes from
+``m(h) - L`` to ``m(h) + L``.
 
 .. list-table::
    :header-rows: 1
 
    * - code ``k``
      - fraction of ``m(h)``
-     - ``T + 1`` for ``m(h) = 5000`` (``M(h) = 19``)
-     - ``T + 1`` for ``m(h) = 36000`` (``M(h) = 140``)
+     - ``L`` for ``m(h) = 1000``
+     - ``L`` for ``m(h) = 5000``
+     - ``L`` for ``m(h) = 36000``
    * - 0
      - rule off
      -
      -
+     -
    * - 1
      - 1/128
-     - 1
-     - 2
+     - 7
+     - 39
+     - 281
    * - 2
      - 1/64
-     - 1
-     - 3
+     - 15
+     - 78
+     - 562
    * - 3
      - 1/32
-     - 1
-     - 5
+     - 31
+     - 156
+     - 1125
    * - 4
      - 1/16
-     - 2
-     - 9
+     - 62
+     - 312
+     - 2250
    * - 5
      - 1/8
-     - 3
-     - 18
+     - 125
+     - 625
+     - 4500
    * - 6
      - 1/4
-     - 5
-     - 36
+     - 250
+     - 1250
+     - 9000
    * - 7
      - 1/2
-     - 10
-     - 71
+     - 500
+     - 2500
+     - 18000
 
-For example, with code 5 and a history magnitude of 5000 a tone fails when
-``M(y)`` is 15 or less or 23 or more. That is ``m(y)`` below 4096 or from
-5888 up, a departure of 18% below or above. With code 6 and a history of
-36000 a tone passes from 26624 to 45311, 26% below and 26% above, so a tone
-of 20000 fails. Codes 1 to 3 give the same limit on histories below 8192,
-and codes 1 and 2 differ only from 16384 up.
+For example, with code 4 and a history magnitude of 1000 a tone passes from
+938 to 1062 and fails at 937 and below or at 1063 and above, so tones of
+1250 and 560 both fail. With code 5 and a history of 5000 a tone passes
+from 4375 to 5625, 12.5% below and above. With code 6 and a history of
+36000 a tone passes from 27000 to 45000, so a tone of 20000 fails.
 
 The rule runs when ``CTRL.amp_check`` is set, the code is not 0, the tone's
 channel is 0 to 78, its quality is at least ``QUALITY.min`` and its history
@@ -239,13 +231,23 @@ size estimate. Its limits are 150 cells added and 300 moved, with the frozen
 macros, pins, grid and clock tree, so a 12th flop that takes the rule off the
 verdict cycle is within them.
 
-The rule forms each side as one sum of three terms, ``y + ~h + ~L``, which is
-``y - h - L - 2`` and is not negative exactly when ``M(y) > M(h) + T + 1``.
-The two sums run side by side. The first form, a difference followed by a
-compare against the limit, was too deep for one cycle at the slow corner
-once the unit was laid out. Every path into the rule's register is an
-ordinary one-cycle path, the one from ``AMP.history_ratio`` in the register
-file 1.5 mm away included.
+The rule forms each side as one sum of three terms, with each complement
+taken on 16 bits. The sum ``y + ~h + ~L + 1`` reaches ``2^17`` exactly when
+``m(y) > m(h) + L``, and
+``~y + h + ~L + 1`` does exactly when ``m(y) < m(h) - L``. The two sums have
+the same sum bits, ``y ^ h ^ L``, so the unit keeps them in carry-save form
+and forms only the carry out of each, side by side. Every path into the
+rule's register is an ordinary one-cycle path, the one from
+``AMP.history_ratio`` in the register file 1.5 mm away included, and that
+path is the unit's longest.
+
+Synthesized on its own for area at the slow corner (``make eco-source``,
+then ``make build/eco/units/pbr_history_rule.v``), the unit has 160 cells,
+its one flop among them, with 0.70 ns of slack on that path against the
+units' constraints. A form that takes the difference ``m(y) - m(h)`` first
+and then compares it, or its absolute value, with the limit is too deep
+for the cycle. Synthesized the same way, such forms are 0.22 to 0.52 ns
+short.
 
 The other changes join the units to logic that the base revision already
 has:
@@ -292,11 +294,13 @@ Verification
 
 ``make eco-bench`` runs the ECO testbench on the patched RTL in the
 simulator's four-state mode, and the ECO's sign-off configuration runs the
-same twelve runs in its bench check. They are the base testbench's runs,
+same thirteen runs in its bench check. They are the base testbench's runs,
 with its register tables updated for the two fields, and the host run goes
 on with two model cases that the patched generator writes, ``history_burst``
 and then ``history`` (in ``tests/cases`` beside the base cases), with an
-engine reset between them.
+engine reset between them. A second host run takes ``history_weak`` in
+place of ``history``, because only the host run plays host accesses between
+tones and expects history rejects in ``STATUS``.
 
 ``history_burst`` streams two procedures of 288 tones at the intake's
 spacing of 11 engine cycles, with the sink always ready. In the second
@@ -314,9 +318,9 @@ decides a tone. The case checks every REJECT word with bit 29,
 between its tones, which the testbench makes with the engine idle. It
 covers:
 
-- every code from 7 to 1, with a tone one step outside and one step inside
-  the limit above and below its history, each outside tone rejected for
-  history alone;
+- every code from 7 to 1, with a tone one unit beyond the limit and one on
+  it, above and below its history, each tone beyond it rejected for history
+  alone and each tone on it accepted;
 - the rule off with code 0 and with ``CTRL.amp_check`` clear;
 - no rule on a channel that the previous procedure did not receive or
   rejected, one of each in the second procedure and 140 tones in the third;
@@ -335,19 +339,43 @@ covers:
   run, must come at most 12 engine cycles after the tone's pop, which the
   testbench places from the ports.
 
-The host run fails on the base RTL (11 mismatches in the burst, whose
-missing REJECT words then end the run), which shows that the cases reach the
-rule. ``make eco-bench-stale`` applies ``eco/stale_rule.patch``, in which the
-verdict takes the rule's result of the tone before, and passes only when the
-burst then fails with wrong REJECT words (143 of its 144). ``make
-eco-model-check`` runs the patched model's self-test. It adds the rule's
-limits for every code, the bounds of the rule at full precision, the count
-and its clear, the burst with the write at either end of its window, and a
-lagging rule that must change the REJECT words, and it replays every case.
-The bounds are checked for every pair of magnitudes from 0 to 49152. The
-rule sees only ``M(y)`` and ``M(h)``, so each pair of them stands for a
-square of 256 by 256 pairs at full precision. On a square that fails the
-margin over ``r * m(h)`` is linear, and on one that passes the departure
-less ``r * m(h)`` is convex, so the corners of each square cover all of its
-pairs. A rule that leaves out magnitudes of 32768 and more must fail these
-bounds and change the REJECT words of ``history``.
+``history_weak`` runs under ``CTRL`` 0x09 (``enable`` and ``amp_check``),
+``AMP`` 0x4F (code 4) and no frequency offset, with tone products of
+``(m, 0)`` on all 79 channels of every path. It covers:
+
+- a procedure of 316 tones of 1000 to 1023 whose last tone has ``last``
+  clear, so the first tone of the next procedure aborts it and it is that
+  procedure's history;
+- that next procedure, each of whose 316 tones departs by 20% to 27% above
+  or 40% to 48% below its history (three to eight times the ratio), all
+  rejected for history alone;
+- the count read at 0, 100, 200 and 255 in that procedure, at 255 again
+  after 300 rejects and after the procedure, at 0 after a clear, and at
+  236 at the end;
+- a procedure without history, since every tone before it was rejected,
+  and one after it under codes 4, 3, 2 and 1 in turn, where 80 tones on
+  the limit are accepted and 236 tones from one unit to eight times the
+  ratio beyond it, above and below, are rejected for history alone;
+- ``AMP`` read back after each code, and nine tones that the rule rejects
+  after an idle engine for the bound on ``rej_valid``.
+
+A rule on bits 15:8 with one step of slack rejects only 14 tones of the
+second procedure and 14 of the fourth. Both host runs fail on the base RTL
+(11 mismatches in the burst, whose missing REJECT words then end the run),
+which shows that the cases reach the rule. ``make eco-bench-stale`` applies
+``eco/stale_rule.patch``, in which the verdict takes the rule's result of
+the tone before, and passes only when the burst then fails with wrong REJECT
+words (143 of its 144).
+
+``make eco-model-check`` runs the patched model's self-test, which replays
+every case. For the rule it checks the tone on the limit and the tone one
+unit beyond it, above and below, for every code on histories from 0 to 65535
+(1000 and 36000 among them), every history from 0 to 65535 at those four
+tones against ``r * m(h)`` in whole numbers, and 40,000 random pairs. It
+also checks the count and its clear, the burst with the write at either end
+of its window, and a lagging rule that must change the REJECT words of the
+burst. A rule on bits 15:8 with one step of slack, one that leaves out
+magnitudes of 32768 and more, and one that rejects a tone on the limit must
+each fail the rule's checks. The first must also lose history rejects in
+``history_weak``, and the second must change the REJECT words of
+``history``.
