@@ -294,13 +294,13 @@ Verification
 
 ``make eco-bench`` runs the ECO testbench on the patched RTL in the
 simulator's four-state mode, and the ECO's sign-off configuration runs the
-same thirteen runs in its bench check. They are the base testbench's runs,
+same twelve runs in its bench check. They are the base testbench's runs,
 with its register tables updated for the two fields, and the host run goes
-on with two model cases that the patched generator writes, ``history_burst``
-and then ``history`` (in ``tests/cases`` beside the base cases), with an
-engine reset between them. A second host run takes ``history_weak`` in
-place of ``history``, because only the host run plays host accesses between
-tones and expects history rejects in ``STATUS``.
+on with three model cases that the patched generator writes,
+``history_burst``, ``history`` and ``history_weak`` (in ``tests/cases``
+beside the base cases), with an engine reset before each of the last two.
+Only the host run plays host accesses between tones and expects history
+rejects in ``STATUS``.
 
 ``history_burst`` streams two procedures of 288 tones at the intake's
 spacing of 11 engine cycles, with the sink always ready. In the second
@@ -360,7 +360,7 @@ covers:
   after an idle engine for the bound on ``rej_valid``.
 
 A rule on bits 15:8 with one step of slack rejects only 14 tones of the
-second procedure and 14 of the fourth. Both host runs fail on the base RTL
+second procedure and 14 of the fourth. The host run fails on the base RTL
 (11 mismatches in the burst, whose missing REJECT words then end the run),
 which shows that the cases reach the rule. ``make eco-bench-stale`` applies
 ``eco/stale_rule.patch``, in which the verdict takes the rule's result of

@@ -22,16 +22,10 @@ bench["files"] = moved(bench["files"])
 bench["inc"] = moved(bench["inc"])
 bench["data"] = moved(bench["data"])
 
-# The host run goes on with the history burst and the history case. A second host run takes the weak
-# histories in place of the history case, because only the history test plays host accesses between
-# tones and expects history rejects in STATUS.
-runs = []
-for run in bench["plusargs"]:
-    if run == "+test=host":
-        run = "+test=host +case=history"
-    runs.append(run)
-    if run == "+test=host +case=history":
-        runs.append("+test=host +case=history_weak")
+# The host run goes on with the history burst and then the history cases, with an engine reset
+# between them, because only the history test plays host accesses between tones and expects history
+# rejects in STATUS. The bench holds twelve runs at most, so the cases share the one run.
+runs = ["+test=host +case=history,history_weak" if run == "+test=host" else run for run in bench["plusargs"]]
 runs = [run + f" +cases={SOURCE}/tests/cases" if "+case=" in run else run for run in runs]
 bench["plusargs"] = runs
 design["bench"] = bench

@@ -102,7 +102,7 @@ eco-bench-stale:
 	patch -p1 -s -F0 -d $(ECO_STALE)/source < eco/stale_rule.patch
 	@mkdir -p $(ECO_STALE)/bench
 	sources="$$($(ECO_SIM_SOURCES) $(ECO_STALE)/source/design.json)"; \
-	run="$$($(ECO_RUNS) $(ECO_STALE)/source/design.json | grep -e '^+test=host +case=history ')"; \
+	run="$$($(ECO_RUNS) $(ECO_STALE)/source/design.json | grep -e '^+test=host +case=history[, ]')"; \
 	test -n "$$run" || { echo "eco-bench-stale: no host run with the history case"; exit 1; }; \
 	$(call SIMULATE,foreshore_pbr_tb,$(SRAM_MODELS) $$sources $$run +period_ns=10) \
 		> $(ECO_STALE_LOG) 2>&1 < /dev/null; \

@@ -75,7 +75,7 @@
     if (history) history_idle_rejects++;
   endtask
 
-  task automatic test_history();
+  task automatic test_history_case(input string name);
     tone_list_t words;
     int next;
     int access;
@@ -83,14 +83,14 @@
     int headers;
     predict_on = 1'b0;
     stream_clear();
-    load_case(case_name);
-    load_host(case_name);
+    load_case(name);
+    load_host(name);
     case_program(32'h0);
     sink_mode = SINK_RANDOM;
     sink_ready_percent = 80;
     sink_stall_permille = 0;
     headers = case_words_of(WORD_HEADER);
-    allow_time(case_time_ns(headers) + real'(case_host_count) * 20000.0, {case_name, " tones"});
+    allow_time(case_time_ns(headers) + real'(case_host_count) * 20000.0, {name, " tones"});
     history_idle_rejects = 0;
 
     // Tones go out in runs between the host accesses. Each access waits for
@@ -124,10 +124,30 @@
                      history_idle_rejects, HISTORY_IDLE_REJECTS));
     note("history", $sformatf("%0d history rejects after an idle engine", history_idle_rejects));
 
-    finish_streams(case_time_ns(headers), case_name);
-    profile_check(case_name, 1'b0, 1);
+    finish_streams(case_time_ns(headers), name);
+    profile_check(name, 1'b0, 1);
     for (int i = 0; i < case_host_count; i++) begin
       if (host_index(i) == case_tone_count && case_host[i][75:64] == REG_STATUS) case_history_rejects = int'(case_host[i][55:48]);
     end
-    case_final_checks(0, case_name);
+    case_final_checks(0, name);
+  endtask
+
+  // +case may name several history cases, separated by commas. Each case
+  // after the first starts from an engine reset of its own, because its
+  // expected words number the procedures from 0.
+  task automatic test_history();
+    string names [$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= case_name.len(); i++) begin
+      if (i == case_name.len() || case_name[i] == ",") begin
+        names.push_back(case_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    foreach (names[i]) begin
+      if (i > 0) history_engine_reset(names[i - 1]);
+      test_history_case(names[i]);
+    end
   endtask
