@@ -308,13 +308,11 @@ Later changes of the architecture
        a relayed tone driven near full scale (36000 on a history of 20000)
        was never rejected, under any code.
      - high
-     - The rule compares bits 15:8, which hold every magnitude, and keeps
-       the extra step in its limit. No range is left out, a tone within the
-       ratio at full precision still passes, and the band of leniency grows
-       from 255 to 511.
+     - The rule compares the whole 16-bit magnitudes (see A8), so no range
+       is left out.
      - ``history`` in the ECO bench (36000 on 20000 and 20000 on 36000
        rejected, two strong tones just within the ratio accepted); the ECO
-       model's self-test over every pair of magnitudes
+       model's self-test
    * - A6. The L was 59.5% full against the specified 56%. The checker, the
        largest unit at synthesis (130,285 um2), formed four complex products
        in four sets of multipliers, although one tone at a time passes
@@ -347,3 +345,16 @@ Later changes of the architecture
      - ``clean_path`` in the model (every first path within a bin) and in
        the ``reset_all`` run of the bench, after ``rank_one`` (columns 1 to
        3 set to zero from residues of 1 to 3 LSB)
+   * - A8. The change order's rule compared bits 15:8 of the magnitudes with
+       one step of slack, so on a history of 1,000 a tone passed from 512
+       to 1,279 (49% below to 28% above) under every code from 1 to 4. In
+       ``history_weak``, with code 4 (one sixteenth), 14 of 316 tones that
+       departed by three to eight times the ratio were rejected. Below a
+       history of about 8,000 the programmed ratio was lost.
+     - high
+     - The rule fails a tone exactly when ``|m(y) - m(h)|`` exceeds
+       ``m(h) >> (8 - k)`` on the whole magnitudes (the change order, "The
+       rule"). The rule unit grows from 71 to 160 cells at synthesis.
+     - ``history_weak`` in the ECO bench and the ECO model (all 316 tones
+       rejected; tones on the limit accepted and one unit beyond rejected
+       under codes 4 to 1); the ECO model's exactness tests for every code
