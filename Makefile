@@ -324,7 +324,7 @@ signoff: gds
 	$(MAKE) eco-equivalence eco-scan-sim || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=$(abspath $(ECO_LAYOUT))/11_eco_change.odb \
-		HANDOFF_GDS=$(abspath $(ECO_FINAL)).gds || status=1; \
+		HANDOFF_GDS=$(abspath $(ECO_FINAL)).gds FUNC_SDC="$(ECO_FUNC_SDC)" SHIFT_SDC="$(ECO_SHIFT_SDC)" || status=1; \
 	wait $$eco || status=1; \
 	cat $(ECO_BUILD)/signoff.log; \
 	$(MAKE) eco-counts || status=1; \
@@ -504,7 +504,8 @@ drop-study:
 # Hand-off views of one revision of the routed block: GDS, LEF, Liberty, netlists, SPEF and SDC
 #
 # The base revision is the default. The change-order revision gets its own name and database, for example
-#   make handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=build/eco/layout/11_eco_change.odb HANDOFF_GDS=build/eco/layout/final.gds
+#   make handoff HANDOFF_NAME=$(TOP)_eco HANDOFF_DB=build/eco/layout/11_eco_change.odb HANDOFF_GDS=build/eco/layout/final.gds \
+#       FUNC_SDC="$(ECO_FUNC_SDC)" SHIFT_SDC="$(ECO_SHIFT_SDC)"
 
 HANDOFF_NAME ?= $(TOP)
 HANDOFF_DB ?= $(ECO).odb

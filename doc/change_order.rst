@@ -110,11 +110,12 @@ only the rule is rejected like any other: ``rej_valid`` pulses, a REJECT word
 is queued, ``IRQ_STATUS.reject`` is set, the tone is not written and the
 procedure's rejected count grows.
 
-The rule is computed in cycle 9 after the pop, with the amplitude compares
-and from the same magnitudes, and its result is registered there. The
-verdict in cycle 10 takes the history reason from that register as it takes
-the amplitude reason, so ``rej_valid`` still rises in cycle 11, within the
-bound of 12 engine cycles after the pop.
+The rule takes the code in cycle 1 after the pop and compares the
+magnitudes in cycles 8 and 9, beside the amplitude compares, and its result
+is registered at the end of cycle 9. The verdict in cycle 10 takes the
+history reason from that register as it takes the amplitude reason, so
+``rej_valid`` still rises in cycle 11, within the bound of 12 engine cycles
+after the pop.
 
 
 Registers and the REJECT word
@@ -178,9 +179,9 @@ reserves. The other reason bits keep their places:
      - ``history``, the rule of this change order
 
 A register write meets a tone in the checker as the interface gives it
-(Foreshore-PBR interface, section Where requests meet). The ratio is read
-before the code, so one write to ``AMP`` can reach a tone as the old ratio
-with the new code.
+(Foreshore-PBR interface, section Where requests meet). The code is read in
+cycle 1 and the amplitude ratio in cycles 7 and 8, so one write to ``AMP``
+can reach a tone as the old code with the new ratio.
 
 
 Differences between the revisions
@@ -221,33 +222,70 @@ testbench therefore stays on the base RTL.
 Implementation
 --------------
 
-The change adds two units and 12 flops, all on ``eng_clk``. The rule is the
-unit ``u_intake.u_checker.u_history_rule`` (``pbr_history_rule``), whose one
-register ``history_ratio_fail`` sits beside ``history_amplitude_fail``. The
-two fields are the unit ``u_regs.u_history_fields`` (``pbr_history_fields``)
-with the 3-bit code ``history_ratio`` and the 8-bit count
-``history_rejects``. The change order's "about 100 gates and 11 flops" is a
-size estimate. Its limits are 150 cells added and 300 moved, with the frozen
-macros, pins, grid and clock tree, so a 12th flop that takes the rule off the
-verdict cycle is within them.
+The change adds two units and 15 flops, all on ``eng_clk``. The rule is the
+unit ``u_intake.u_checker.u_history_rule`` (``pbr_history_rule``), with the
+code that it holds for each tone (``ratio``, three flops) and its result
+``history_ratio_fail`` beside ``history_amplitude_fail``. The two fields are
+the unit ``u_regs.u_history_fields`` (``pbr_history_fields``) with the 3-bit
+code ``history_ratio`` and the 8-bit count ``history_rejects``. The change
+order's "about 100 gates and 11 flops" is a size estimate. Its limits are 150
+cells added and 300 moved, with the frozen macros, pins, grid and clock tree.
 
-The rule forms each side as one sum of three terms, with each complement
-taken on 16 bits. The sum ``y + ~h + ~L + 1`` reaches ``2^17`` exactly when
-``m(y) > m(h) + L``, and
-``~y + h + ~L + 1`` does exactly when ``m(y) < m(h) - L``. The two sums have
-the same sum bits, ``y ^ h ^ L``, so the unit keeps them in carry-save form
-and forms only the carry out of each, side by side. Every path into the
-rule's register is an ordinary one-cycle path, the one from
-``AMP.history_ratio`` in the register file 1.5 mm away included, and that
-path is the unit's longest.
+The rule forms the departure ``d = m(y) - m(h)`` in 17 bits. A tone above its
+history fails when ``d - L - 1`` is not negative, and one below when ``~d -
+L`` is not, where ``~d = -d - 1``. The unit folds ``d`` to its ones'
+complement when it is negative and adds ``~L`` and the sign of ``d``, so one
+carry out decides both sides. The compare runs from the registers of the
+magnitudes, which hold from cycle 8, to the result's register, which takes
+it at the end of cycle 9 only. That is a two-cycle path, and the change
+order's constraints (``constraints/foreshore_pbr_eco.sdc``) give it two
+cycles. Its operands hold for both cycles because tones are at least 11
+cycles apart: the magnitudes follow yi, yq and the history word, which load
+in stages 4 and 5, and the code loads in stage 1. The checker asserts in
+every simulation that no tone is in stage 1 while another is in stage 8, or
+in stage 4 or 5 while another is in stage 6. The code is held because the
+host can write it at any time, and half of the compare must not see the old
+code and half the new.
 
-Synthesized on its own for area at the slow corner (``make eco-source``,
-then ``make build/eco/units/pbr_history_rule.v``), the unit has 160 cells,
-its one flop among them, with 0.70 ns of slack on that path against the
-units' constraints. A form that takes the difference ``m(y) - m(h)`` first
-and then compares it, or its absolute value, with the limit is too deep
-for the cycle. Synthesized the same way, such forms are 0.22 to 0.52 ns
-short.
+The exact rule is larger than the change order allows. Synthesized on its
+own for area (``make eco-source``, then ``make
+build/eco/units/pbr_history_rule.v``), the unit has 128 gates and 4 flops,
+against 71 cells for a rule on bits 15:8 with one step of slack. The forms
+below were each synthesized the same way, and each was checked against
+``|m(y) - m(h)| * 2^(8-k) > m(h)`` on random and boundary operands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - one cycle (cells, slack)
+     - two cycles (cells)
+   * - two sums of three terms, ``y + ~h + ~L + 1`` and ``~y + h + ~L + 1``
+     - 175, -0.53 ns
+     -
+   * - the same in carry-save form, sharing the sum bits ``y ^ h ^ L``
+     - 160, +0.70 ns
+     - 161
+   * - ``m(y) > m(h) + L`` or ``m(y) + L < m(h)``
+     - 177, -0.74 ns
+     - 136
+   * - ``d`` once, then ``d > L`` and ``d < -L``
+     - 180, -0.23 ns
+     -
+   * - ``|d|`` shifted left by ``8 - k`` against ``m(h)``
+     - 221, -0.43 ns
+     -
+   * - ``d`` folded to its ones' complement against ``L``, two compares
+     - 157, -0.24 ns
+     - 136
+   * - ``d`` folded, one carry of ``folded + ~L + sign`` (taken)
+     -
+     - 124 (128 gates and 4 flops with 15 ns of the two cycles)
+
+In one cycle the rule missed setup by 4.4 ns once it was placed on the
+routed base, because its cells stand among the checker's, so the compare
+was given the second cycle, which the magnitudes already allowed. The
+change order's cell count on the routed base is in the run record.
 
 The other changes join the units to logic that the base revision already
 has:

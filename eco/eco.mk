@@ -24,7 +24,10 @@ ECO_UNIT_NAMES = pbr_history_rule pbr_history_fields
 ECO_UNIT_NETLISTS = $(ECO_UNIT_NAMES:%=$(ECO_UNITS)/%.v)
 ECO_FINAL = $(ECO_LAYOUT)/final
 ECO_SIGNOFF = build/signoff/$(TOP)_eco
-ECO_COMMON = flow/open.tcl flow/settings.tcl $(FUNC_SDC)
+# The change order's constraints add the history rule's two-cycle path to the base revision's.
+ECO_FUNC_SDC = $(FUNC_SDC) constraints/$(TOP)_eco.sdc
+ECO_SHIFT_SDC = $(SHIFT_SDC) constraints/$(TOP)_eco.sdc
+ECO_COMMON = flow/open.tcl flow/settings.tcl $(ECO_FUNC_SDC)
 CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # The sub-makes take the base's views as they are (-o), so that an ECO build never rewrites them. They
@@ -164,8 +167,8 @@ $(ECO_EDITS): $(ECO_NETLIST) $(ECO_UNIT_NETLISTS) eco/joins.py $(ECO_BASE_NETLIS
 # the edits on the base database, placed beside their connections and routed incrementally
 $(ECO_LAYOUT)/11_eco_change.odb: $(ECO_EDITS) $(ECO_BASE_DB) flow/eco_change.tcl $(ECO_COMMON)
 	@mkdir -p $(ECO_LAYOUT) $(ECO_REPORTS)
-	env MACRO_VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(ECO_REPORTS) FLOW_SDC="$(FUNC_SDC)" \
-		CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) STAGE_IN=$(ECO_BASE_DB) STAGE_OUT=$@ \
+	env MACRO_VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(ECO_REPORTS) FLOW_SDC="$(ECO_FUNC_SDC)" \
+		CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_SDC=constraints/$(TOP)_eco.sdc STAGE_IN=$(ECO_BASE_DB) STAGE_OUT=$@ \
 		$(PLACE_AND_ROUTE) flow/eco_change.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 	$(ROUTE_SUMMARY) $(basename $@).log
 	grep -h "^eco change" $(basename $@).log
@@ -173,7 +176,7 @@ $(ECO_LAYOUT)/11_eco_change.odb: $(ECO_EDITS) $(ECO_BASE_DB) flow/eco_change.tcl
 # routed netlists, extracted timing and reports, as for the base
 $(ECO_FINAL).v: $(ECO_LAYOUT)/11_eco_change.odb flow/finish.tcl $(ECO_COMMON)
 	cp $(ECO_LAYOUT)/11_eco_change.def $(ECO_FINAL).def
-	env MACRO_VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(ECO_REPORTS) FLOW_SDC="$(FUNC_SDC)" \
+	env MACRO_VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(ECO_REPORTS) FLOW_SDC="$(ECO_FUNC_SDC)" \
 		CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$@ \
 		$(PLACE_AND_ROUTE) flow/finish.tcl > $(ECO_FINAL).log 2>&1 || { tail -20 $(ECO_FINAL).log; exit 1; }
 	cat $(ECO_REPORTS)/final_slack.rpt

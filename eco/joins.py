@@ -51,6 +51,8 @@ def join(eco):
     rule = eco.unit(
         "pbr_history_rule", f"{CHECKER}.u_history_rule",
         clk=eco.port("eng_clk"),
+        tone_loaded=q(f"{CHECKER}.stage[1]"),
+        result_taken=q(f"{CHECKER}.stage[9]"),
         y_magnitude=[q(f"{CHECKER}.y_magnitude[{bit}]") for bit in range(15, -1, -1)],
         history_magnitude=[q(f"{CHECKER}.history_magnitude[{bit}]") for bit in range(15, -1, -1)],
         history_ratio=fields["history_ratio"],

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/foreshore_pbr.sv b/rtl/foreshore_pbr.sv
---- a/rtl/foreshore_pbr.sv	2026-12-25 21:38:13.717165070 +0000
-+++ b/rtl/foreshore_pbr.sv	2026-12-25 21:38:13.723232633 +0000
+--- a/rtl/foreshore_pbr.sv	2026-12-26 08:41:08.363609903 +0000
++++ b/rtl/foreshore_pbr.sv	2026-12-26 08:41:08.373481470 +0000
 @@ -180,6 +180,7 @@
    logic        replay_check;
    logic [15:0] cfo_rate;
@@ -50,8 +50,8 @@ diff -ruN a/rtl/foreshore_pbr.sv b/rtl/foreshore_pbr.sv
      .hop_p1_addr       (hop_p1_addr),
      .hop_p1_rvalid     (hop_p1_rvalid),
 diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
---- a/rtl/pbr_checker.sv	2026-12-25 21:38:13.717280036 +0000
-+++ b/rtl/pbr_checker.sv	2026-12-25 21:38:13.723513739 +0000
+--- a/rtl/pbr_checker.sv	2026-12-26 08:41:08.363974906 +0000
++++ b/rtl/pbr_checker.sv	2026-12-26 08:44:29.808788254 +0000
 @@ -34,6 +34,7 @@
    input  logic             replay_check,
    input  logic [15:0]      cfo_rate,
@@ -70,7 +70,7 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
    output logic             rej_event,
    output logic [1:0]       rej_event_path,
    output logic [6:0]       rej_event_channel,
-@@ -556,6 +558,17 @@
+@@ -556,6 +558,30 @@
    assign v = ({16{two_way}} & rq) | ({16{stage[3]}} & sin_value)
             | ({16{stage[6]}} & {{6{ry_q[9]}}, ry_q}) | ({16{stage[8]}} & {{5{s2_q[10]}}, s2_q});
  
@@ -79,16 +79,29 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
 +
 +  pbr_history_rule u_history_rule (
 +    .clk                (clk),
++    .tone_loaded        (stage[1]),
++    .result_taken       (stage[9]),
 +    .y_magnitude        (y_magnitude),
 +    .history_magnitude  (history_magnitude),
 +    .history_ratio      (history_ratio),
 +    .history_ratio_fail (history_ratio_fail)
 +  );
 +
++  // The rule's compare is a two-cycle path from stage 8 into its result,
++  // taken at the end of stage 9, so its operands must not change at the start
++  // of stage 9. The code loads in stage 1, and the magnitudes follow two
++  // cycles after yi, yq and the history word, which load in stages 4 and 5.
++  // No tone may therefore be in stage 1 while another is in stage 8, or in
++  // stage 4 or 5 while another is in stage 6.
++  always_ff @(posedge clk) begin
++    assert (((stage[1] && stage[8]) || ((stage[4] || stage[5]) && stage[6])) !== 1'b1)
++      else $error("%m: history rule operands loaded in stage %b", stage);
++  end
++
    // verdict
    logic low_takes_part;
    logic high_takes_part;
-@@ -579,9 +592,11 @@
+@@ -579,9 +605,11 @@
      verdict_reasons[REASON_SLOPE] = channel_ok && slope_check && low_takes_part && high_takes_part
                                   && !slope_skip && !slope_pass;
      verdict_reasons[REASON_REPLAY] = channel_ok && replay_check && history_takes_part && replay_match;
@@ -102,7 +115,7 @@ diff -ruN a/rtl/pbr_checker.sv b/rtl/pbr_checker.sv
    assign rej_event_channel = channel;
 diff -ruN a/rtl/pbr_history_fields.sv b/rtl/pbr_history_fields.sv
 --- a/rtl/pbr_history_fields.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/pbr_history_fields.sv	2026-12-25 21:38:13.723751785 +0000
++++ b/rtl/pbr_history_fields.sv	2026-12-26 08:41:08.374161343 +0000
 @@ -0,0 +1,37 @@
 +// Register fields of the change order
 +//
@@ -143,55 +156,65 @@ diff -ruN a/rtl/pbr_history_fields.sv b/rtl/pbr_history_fields.sv
 +endmodule
 diff -ruN a/rtl/pbr_history_rule.sv b/rtl/pbr_history_rule.sv
 --- a/rtl/pbr_history_rule.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/pbr_history_rule.sv	2026-12-26 08:24:13.000000000 +0000
-@@ -0,0 +1,44 @@
++++ b/rtl/pbr_history_rule.sv	2026-12-26 08:44:29.808358400 +0000
+@@ -0,0 +1,54 @@
 +// History rule of the change order
 +//
 +// A tone fails when its magnitude m(y) departs from its history's m(h) by more
 +// than L = m(h) >> (8 - k), where k is the code and 0 turns the rule off. The
-+// whole magnitudes are compared, and the result is registered with the
-+// checker's amplitude compares, so the verdict reads it from a flop.
++// whole magnitudes are compared over two cycles, from the history magnitude's
++// register to the result's, which sits beside the checker's amplitude compares
++// so that the verdict reads it from a flop.
 +module pbr_history_rule (
 +  input  logic        clk,
++  input  logic        tone_loaded,
++  input  logic        result_taken,
 +  input  logic [15:0] y_magnitude,
 +  input  logic [15:0] history_magnitude,
 +  input  logic [2:0]  history_ratio,
 +  output logic        history_ratio_fail
 +);
 +
-+  // L is floor(m(h) / 2^(8 - k)), and since the departure is a whole number it
-+  // exceeds L exactly when it exceeds m(h) / 2^(8 - k). The tone lies above
-+  // h + L when y + ~h + ~L + 1 reaches 2^17, and below h - L when
-+  // ~y + h + ~L + 1 does. The two sums have the same sum bits (y ^ h ^ L), so
-+  // we keep them in carry-save form and take only the carry out of each. A
-+  // difference followed by compares is too deep for one cycle at the slow
-+  // corner, counting the path from AMP.history_ratio in the register file.
-+  logic [14:0] history_limit;
-+  logic [15:0] limit;
-+  logic [15:0] sum_bits;
-+  logic [15:0] above_carries;
-+  logic [15:0] below_carries;
-+  logic [17:0] above;
-+  logic [17:0] below;
-+  logic        history_outside;
-+
-+  assign history_limit = history_magnitude[15:1] >> ~history_ratio;
-+  assign limit = {1'b0, history_limit};
-+  assign sum_bits = y_magnitude ^ history_magnitude ^ limit;
-+  assign above_carries = (y_magnitude & ~history_magnitude) | (y_magnitude & ~limit) | (~history_magnitude & ~limit);
-+  assign below_carries = (~y_magnitude & history_magnitude) | (~y_magnitude & ~limit) | (history_magnitude & ~limit);
-+  assign above = 18'(sum_bits) + 18'({above_carries, 1'b1});
-+  assign below = 18'(sum_bits) + 18'({below_carries, 1'b1});
-+  assign history_outside = (history_ratio != 3'd0) && (above[17] || below[17]);
++  // The code is taken once for each tone, in the cycle after its load, so
++  // that it holds across the two-cycle compare whenever the host writes it.
++  logic [2:0] ratio;
 +
 +  always_ff @(posedge clk) begin
-+    history_ratio_fail <= history_outside;
++    if (tone_loaded) begin
++      ratio <= history_ratio;
++    end
++  end
++
++  // L is floor(m(h) / 2^(8 - k)), and since the departure d = m(y) - m(h) is
++  // a whole number it exceeds L exactly when it exceeds m(h) / 2^(8 - k). A
++  // tone above its history fails when d - L - 1 is not negative, and one
++  // below when ~d - L is not (~d is -d - 1), so d is folded to its ones'
++  // complement when negative and one carry decides both sides.
++  logic [14:0] history_limit;
++  logic [16:0] departure;
++  logic [15:0] folded;
++  logic [15:0] limit_complement;
++  logic [16:0] beyond;
++  logic        history_outside;
++
++  assign history_limit = history_magnitude[15:1] >> ~ratio;
++  assign departure = 17'(y_magnitude) - 17'(history_magnitude);
++  assign folded = departure[15:0] ^ {16{departure[16]}};
++  assign limit_complement = ~{1'b0, history_limit};
++  assign beyond = 17'(folded) + 17'(limit_complement) + 17'(departure[16]);
++  assign history_outside = (ratio != 3'd0) && beyond[16];
++
++  // The result is taken only at the end of the compare's second cycle.
++  always_ff @(posedge clk) begin
++    if (result_taken) begin
++      history_ratio_fail <= history_outside;
++    end
 +  end
 +
 +endmodule
 diff -ruN a/rtl/pbr_intake.sv b/rtl/pbr_intake.sv
---- a/rtl/pbr_intake.sv	2026-12-25 21:38:13.717456676 +0000
-+++ b/rtl/pbr_intake.sv	2026-12-25 21:38:13.723970965 +0000
+--- a/rtl/pbr_intake.sv	2026-12-26 08:41:08.364276872 +0000
++++ b/rtl/pbr_intake.sv	2026-12-26 08:41:08.374537387 +0000
 @@ -26,6 +26,7 @@
    input  logic             replay_check,
    input  logic [15:0]      cfo_rate,
@@ -275,8 +298,8 @@ diff -ruN a/rtl/pbr_intake.sv b/rtl/pbr_intake.sv
  
    // checks
 diff -ruN a/rtl/pbr_pkg.sv b/rtl/pbr_pkg.sv
---- a/rtl/pbr_pkg.sv	2026-12-25 21:38:13.717898414 +0000
-+++ b/rtl/pbr_pkg.sv	2026-12-25 21:38:13.724181229 +0000
+--- a/rtl/pbr_pkg.sv	2026-12-26 08:41:08.365127574 +0000
++++ b/rtl/pbr_pkg.sv	2026-12-26 08:41:08.374844241 +0000
 @@ -32,12 +32,13 @@
    localparam logic [3:0] RES_ABORT = 4'h4;
  
@@ -293,8 +316,8 @@ diff -ruN a/rtl/pbr_pkg.sv b/rtl/pbr_pkg.sv
  
  endpackage
 diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
---- a/rtl/pbr_regs.sv	2026-12-25 21:38:13.717964898 +0000
-+++ b/rtl/pbr_regs.sv	2026-12-25 21:38:13.724320660 +0000
+--- a/rtl/pbr_regs.sv	2026-12-26 08:41:08.365223754 +0000
++++ b/rtl/pbr_regs.sv	2026-12-26 08:41:08.375121320 +0000
 @@ -27,6 +27,7 @@
    output logic              replay_check,
    output logic [15:0]       cfo_rate,
@@ -350,8 +373,8 @@ diff -ruN a/rtl/pbr_regs.sv b/rtl/pbr_regs.sv
    assign read_words[REPLAY] = {24'd0, replay_tol};
    assign read_words[PEAK] = {29'd0, peak_shift};
 diff -ruN a/rtl/pbr_result.sv b/rtl/pbr_result.sv
---- a/rtl/pbr_result.sv	2026-12-25 21:38:13.718028116 +0000
-+++ b/rtl/pbr_result.sv	2026-12-25 21:38:13.724476542 +0000
+--- a/rtl/pbr_result.sv	2026-12-26 08:41:08.365319643 +0000
++++ b/rtl/pbr_result.sv	2026-12-26 08:41:08.375349146 +0000
 @@ -12,7 +12,7 @@
    // reject queue
    input  logic             queue_push,

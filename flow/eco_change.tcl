@@ -223,6 +223,11 @@ foreach inst $added {
 }
 puts "eco change: [dict size $sizable] base gates that drive new logic may be resized"
 
+# The change order's own constraints name its new cells, so they are read again now that the cells exist.
+foreach sdc $::env(ECO_SDC) {
+    read_sdc $sdc
+}
+
 # placement of the new cells, from the places that the edit list gives them
 clear_room
 place_changed

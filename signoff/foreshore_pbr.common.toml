@@ -1,13 +1,5 @@
 # Foreshore-PBR sign-off settings that the base revision and the change order share
 
-[[mode]]
-name = "func"
-sdc = ["constraints/foreshore_pbr_func.sdc", "constraints/foreshore_pbr_exceptions.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/foreshore_pbr_shift.sdc", "constraints/foreshore_pbr_exceptions.sdc"]
-
 # SRAMs, with the layout's copies of their LEF (antenna gate area on every input)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

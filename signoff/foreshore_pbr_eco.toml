@@ -11,6 +11,15 @@ synth = "$eco/synth/foreshore_pbr.v"
 def = "$eco/layout/final.def"
 gds = "$eco/layout/final.gds"
 
+# The change order's constraints add the history rule's two-cycle path to the base revision's.
+[[mode]]
+name = "func"
+sdc = ["constraints/foreshore_pbr_func.sdc", "constraints/foreshore_pbr_exceptions.sdc", "constraints/foreshore_pbr_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/foreshore_pbr_shift.sdc", "constraints/foreshore_pbr_exceptions.sdc", "constraints/foreshore_pbr_eco.sdc"]
+
 # The ECO starts from the base revision's sign-off layout, which make copies to base.def.
 [frozen]
 start = "$eco/base.def"
