@@ -25,7 +25,7 @@ sdc = ["constraints/foreshore_pbr_shift.sdc", "constraints/foreshore_pbr_excepti
 start = "$eco/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.u_history_fields.*", "u_intake.u_checker.u_history_rule.*"]
-reason = "the change order's 12 new registers (the history ratio field and the history reject count in the register file, and the history rule's result beside the amplitude compares) are clocked from eng_clk leaves of the existing tree, one new register per leaf"
+reason = "the change order's 15 new registers (the history ratio field and the history reject count in the register file, and the history rule's held code and result beside the amplitude compares) are clocked from eng_clk leaves of the existing tree, one new register per leaf"
 
 [[goal]]
 figure = "cells_added"
