@@ -26,11 +26,14 @@ and its full sign-off run were built from. It was frozen again at commit
 access in the first cycle after reset, the slope test below tone products of
 about 3,000, and the IFFT checks from a random start. From there on an RTL
 change needs a reason from a sign-off report, a review finding or a failing
-test, and the change names it. The third freeze is commit a6e00c5, the last
-change to ``rtl/``: its reason is the utilization report (59.5% of the L
-against the specified 56%), and it shares one bank of half products among
-four of the checker's complex products (see Checker timing), with the
-function unchanged in every cycle.
+test, and the change names it. The third freeze is commit a6e00c5: its
+reason is the utilization report (59.5% of the L against the specified
+56%), and it shares one bank of half products among four of the checker's
+complex products (see Checker timing), with the function unchanged in every
+cycle. The fourth freeze is commit beb3518, the last change to ``rtl/``: its
+reason is a failing test (one clean ray placed up to five bins early), and
+it sets to zero a subspace column that the projections leave as rounding
+(see Subspace iteration).
 
 
 Normal operation
