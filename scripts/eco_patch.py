@@ -258,8 +258,9 @@ ITEM = re.compile(r"\\(\S+)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|([A-Za-z_][\w$]*)\
 
 
 def odb_name(escaped):
-    """The database's spelling of an escaped Verilog name: brackets in it are escaped."""
-    return escaped.replace("[", "\\[").replace("]", "\\]")
+    """The database's spelling of an escaped Verilog name: brackets in it are escaped, once, so that a
+    name that is already in that spelling stays as it is."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", escaped)
 
 
 class Netlist:
