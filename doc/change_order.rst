@@ -318,14 +318,16 @@ own, for area, and the join gates, and nothing else. ``eco/joins.py`` lists
 the joins, finds the base nets that they read by register name or by
 function, and places the rule's register on the clock leaf of
 ``history_amplitude_fail``. Where the base's synthesis keeps no net with a
-function that a join reads, one join gate forms it (two in run 024: the AMP
-and STATUS rows of the register decode, and the history's part in the
-amplitude check). Each other new register takes the leaf of a base register
-near it behind the same clock gates, which for these registers means none. A
-base cell whose function does not change stays as it is, except repair
-buffers whose every load the patch rewires (seven in run 024), and the
-repair on the new nets only sizes and buffers. The run record of the change
-order gives the cells of each part.
+function that a join reads, one join gate forms it (one in run 025: the AMP
+and STATUS rows of the register decode). Each other new register takes the
+leaf of a base register near it behind the same clock gates, which for these
+registers means none. A base cell whose function does not change stays as
+it is, except repair buffers whose every load the patch rewires (six in run
+025), and the repair on the new nets only sizes and buffers. The change
+order's constraints name the rule's new registers, so the ECO's layout
+stage reads them again once the cells exist. In run 025 the patch added the
+rule's 128 gates and 4 flops, the fields' 31 gates and 11 flops and 19 join
+gates, 193 cells, and the repair 18 more.
 
 Verification
 ------------

@@ -146,7 +146,7 @@ the block is synchronized.
      - notch, west edge
 
 Each clock has its own tree inside the block, from its pin. The clock report
-of run 024 (``make clock-report``, on the sign-off's parasitics) gives the
+of run 025 (``make clock-report``, on the sign-off's parasitics) gives the
 latest arrival at a register or SRAM clock pin as the insertion delay, and
 the spread of the register arrivals as the skew. Both modes give the same
 figures.
@@ -159,17 +159,17 @@ figures.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``eng_clk``
-     - 4.988 / 0.436
-     - 2.762 / 0.220
-     - 1.813 / 0.137
+     - 5.067 / 0.484
+     - 2.798 / 0.260
+     - 1.831 / 0.152
    * - ``hclk``
-     - 1.159 / 0.014
-     - 0.653 / 0.014
-     - 0.438 / 0.012
+     - 0.894 / 0.010
+     - 0.508 / 0.007
+     - 0.340 / 0.006
    * - ``mdm_clk``
-     - 1.805 / 0.040
-     - 1.009 / 0.026
-     - 0.662 / 0.026
+     - 2.139 / 0.081
+     - 1.177 / 0.047
+     - 0.753 / 0.035
 
 The chip's clock tree must balance the block's insertion delay. Each clock
 pin of the block must see the edge earlier than the chip's own registers of
@@ -232,7 +232,7 @@ with its late arrival for the setup checks and its early arrival for hold.
 The plain SDC writes each budget as a number from the edge at the clock pin
 instead, with the mean late or early arrival added (inputs) or taken off
 (outputs). The means below were measured by ``make handoff`` on the routed
-database of run 024 with the views' own extraction and the 5% derates.
+database of run 025 with the views' own extraction and the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -242,20 +242,20 @@ database of run 024 with the views' own extraction and the 5% derates.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``eng_clk``
-     - 4.314 / 4.768
-     - 2.374 / 2.623
-     - 1.566 / 1.731
+     - 4.364 / 4.824
+     - 2.399 / 2.652
+     - 1.580 / 1.747
    * - ``hclk``
-     - 1.045 / 1.155
-     - 0.585 / 0.647
-     - 0.392 / 0.433
+     - 0.803 / 0.888
+     - 0.452 / 0.499
+     - 0.303 / 0.334
    * - ``mdm_clk``
-     - 1.597 / 1.765
-     - 0.883 / 0.976
-     - 0.577 / 0.638
+     - 1.849 / 2.043
+     - 1.007 / 1.113
+     - 0.646 / 0.714
 
-For example, ``tone_data`` at ss has ``set_input_delay -max 12.765`` and
-``-min 1.597`` against ``mdm_clk`` (run 024). On the database of run 010,
+For example, ``tone_data`` at ss has ``set_input_delay -max 13.043`` and
+``-min 1.849`` against ``mdm_clk`` (run 025). On the database of run 010,
 timed with the plain SDC and the project's driving cells, every input path
 had the sign-off's slack to 1 ps, and the output paths came out 0.02 to
 0.11 ns worse, because the sign-off also credited the clock path that the
@@ -312,10 +312,10 @@ lockup latch. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it.
 
    * - chains
      - clock
-     - flops per chain (run 024)
+     - flops per chain (run 025)
    * - 0 to 5
      - ``eng_clk``
-     - 3,054 each (chain 1 holds 3,066 in the change-order revision)
+     - 3,054 each (chain 1 holds 3,069 in the change-order revision)
    * - 6
      - ``hclk``
      - 103
@@ -346,12 +346,11 @@ Power
 -----
 
 On the testbench's sustained workload at tt_025C_1v80 the base revision
-takes 267.2 mW (the sign-off's power check, run 024), against 266.9 mW in
-run 015 with 3.6% more cell area. The checker's shared product bank switches
-in every cycle of a tone, where the separate multipliers before it held
-still once their operands had settled; that is the likely cause, and power
-by unit was not measured. The figure is an estimate, because the SRAMs' share rests on their
-typical-only Liberty.
+takes 262.3 mW (the sign-off's power check, run 025), against 267.2 mW in
+run 024. The workload's paths now drop subspace columns that the
+projections leave as rounding, so the lanes multiply zeros there, which is
+the likely cause; power by unit was not measured. The figure is an
+estimate, because the SRAMs' share rests on their typical-only Liberty.
 
 
 Timing models
@@ -374,9 +373,9 @@ does (10 ns, no hold check).
 The views' extraction is the flow's own. On run 015's base database it read
 the worst setup slack at ss as -0.007 ns (a lane's multiplier path), where
 the sign-off's extraction read +0.161 ns on that path, so the models'
-slow-corner arcs are slightly pessimistic. On run 024's it reads +0.071 ns
-with the plain SDC, where the sign-off reads +0.200 ns register to register
-and +0.008 ns on ``hresetn`` to ``hreadyout`` with its port budgets; that
+slow-corner arcs are slightly pessimistic. On run 025's it reads +0.055 ns
+with the plain SDC, where the sign-off reads +0.169 ns register to register
+and +0.007 ns on ``hresetn`` to ``hreadyout`` with its port budgets; that
 path was not compared between the two.
 
 
@@ -404,13 +403,16 @@ and clock trees, and both keep the cell name ``foreshore_pbr``. At the ports
 the change order differs only in which tones are rejected and in the reason
 bits of the REJECT words. In the base revision the new fields read 0 and
 ignore writes, so software tells the revisions apart by writing a code to
-``AMP`` bits 6:4 and reading it back. The ECO revision has 12 more flops, all
+``AMP`` bits 6:4 and reading it back. The ECO revision has 15 more flops, all
 on existing ``eng_clk`` leaves, one to a leaf, and they lengthen one engine
-scan chain by 12 (chain 1, 3,066 flops, run 024). Eleven are the two fields
-in the register file (``u_regs.u_history_fields``). The twelfth is the rule's
-result, ``u_intake.u_checker.u_history_rule.history_ratio_fail``, a register
-at the checker beside ``history_amplitude_fail``, which the verdict reads a
-cycle later. The ECO's timing, power and clock figures are within a few
+scan chain by 15 (chain 1, 3,069 flops, run 025). Eleven are the two fields
+in the register file (``u_regs.u_history_fields``). Four are in the rule at
+the checker (``u_intake.u_checker.u_history_rule``): the code that it holds
+for each tone and its result ``history_ratio_fail`` beside
+``history_amplitude_fail``, which the verdict reads a cycle later. The
+rule's compare is a two-cycle path, which the change order's own
+constraints (``constraints/foreshore_pbr_eco.sdc``) add to the SDC of that
+revision; the chip should time it the same way. The ECO's timing, power and clock figures are within a few
 picoseconds and milliwatts of the base's (run 024), so the port budgets and
 insertion delays above hold for both. Its worst clock slew is the base's,
 127.76 ps at tt at the same flop (run 024).
@@ -420,4 +422,6 @@ its own netlist or floorplan. ``make signoff`` builds both, and the views of
 the change-order revision are written by::
 
     make handoff HANDOFF_NAME=foreshore_pbr_eco \
-        HANDOFF_DB=build/eco/layout/11_eco_change.odb HANDOFF_GDS=build/eco/layout/final.gds
+        HANDOFF_DB=build/eco/layout/11_eco_change.odb HANDOFF_GDS=build/eco/layout/final.gds \
+        FUNC_SDC="constraints/foreshore_pbr_func.sdc constraints/foreshore_pbr_exceptions.sdc constraints/foreshore_pbr_eco.sdc" \
+        SHIFT_SDC="constraints/foreshore_pbr_shift.sdc constraints/foreshore_pbr_exceptions.sdc constraints/foreshore_pbr_eco.sdc"

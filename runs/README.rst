@@ -281,6 +281,17 @@ deck's.
      - 106,219; ECO 106,351
      - 1.24
      - 58.9%; ECO 58.9%
+   * - 025 (release 1.4)
+     - 4597901
+     - both revisions to GDS and whole sign-off; base PASS, ECO OPEN on the cell budget (211 cells added, 8 moved)
+     - +0.007 (base), +0.007 (ECO)
+     - 0.000
+     - +0.100 (base), +0.100 (ECO)
+     - 0
+     - deck 0 (both)
+     - 107,714; ECO 107,919
+     - 1.25
+     - 59.0%; ECO 59.0%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
@@ -289,5 +300,5 @@ Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
 ``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``,
 ``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``, ``020_release.rst``, ``021_area_trials.rst``, ``022_release.rst``, ``023_rtl_area.rst``,
-``024_release.rst``. ``signoff.csv`` is written by ``signoff run --record`` (both revisions: run 024) and
+``024_release.rst``, ``025_release.rst``. ``signoff.csv`` is written by ``signoff run --record`` (both revisions: run 025) and
 holds the figures that later sign-off runs are compared with.
