@@ -412,10 +412,11 @@ for each tone and its result ``history_ratio_fail`` beside
 ``history_amplitude_fail``, which the verdict reads a cycle later. The
 rule's compare is a two-cycle path, which the change order's own
 constraints (``constraints/foreshore_pbr_eco.sdc``) add to the SDC of that
-revision; the chip should time it the same way. The ECO's timing, power and clock figures are within a few
-picoseconds and milliwatts of the base's (run 024), so the port budgets and
-insertion delays above hold for both. Its worst clock slew is the base's,
-127.76 ps at tt at the same flop (run 024).
+revision; the chip should time it the same way. The ECO's timing, power
+and clock figures are within a few picoseconds and milliwatts of the base's
+(run 025), so the port budgets and insertion delays above hold for both.
+Its worst clock slew is the base's, 138.44 ps at tt at the same flop (run
+025).
 
 The chip selects a revision by the views that it reads, with no change to
 its own netlist or floorplan. ``make signoff`` builds both, and the views of

@@ -1,5 +1,5 @@
 Run 025: release 1.4, the subspace residue rule and the exact history rule
-=========================================================================
+==========================================================================
 
 A clean clone of commit 4597901, with build/ empty, ran ``make signoff
 THREADS=8 CPUS=0-7 SIGNOFF_BASE_RECORD=--record
@@ -102,7 +102,7 @@ edits, and the new paths have +0.441 ns at ss on the flow's extraction.
      - on the routed base
    * - one cycle, twelve forms (the change order document, section
        Implementation)
-     - 157 to 221 cells; only the carry-save forms meet 10 ns (160 cells)
+     - 157 to 221 cells; only the carry-save forms meet 10 ns (160 to 170)
      - 212 cells added, new paths -4.447 ns
    * - two cycles, carry-save form and two forms of compares
      - 161, 136 and 136 cells
