@@ -287,7 +287,7 @@ ci: floorplan-check-bad utilization-bad model-check
 	{ taskset -c $(CI_CPUS) $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 \
 		--out $(CI_SIGNOFF)/function && \
 	  $(MAKE) CPUS=$(CI_CPUS) lane-checks rq-guard-proof rq-guard-proof-bad checker-compare checker-compare-bad \
-		reject-latency-bad eco-bench eco-bench-stale eco-model-check; } \
+		reject-latency-bad eco-bench eco-bench-stale eco-operands-bad eco-model-check; } \
 		> $(CI_LOG)/function.log 2>&1 & function=$$!; \
 	$(MAKE) gds picture layout-picture early floorplan-check utilization || status=1; \
 	wait $$function || status=1; \
@@ -483,6 +483,25 @@ reject-latency-bad:
 		echo "reject-latency-bad: $$late verdicts 11 cycles after the pop failed the limit of 10, as they must"; \
 	else \
 		echo "reject-latency-bad: the run did not fail on the latency alone, see $(REJECT_BAD_LOG)"; exit 1; \
+	fi
+
+# The change order's history rule compares over two cycles, which the checker's assertion on its operands
+# backs. With tones closer than eleven cycles, the checker comparison's bench on the patched checker must
+# stop on that assertion.
+ECO_OPERANDS_LOG = $(CHECKER_SIM)/eco_operands.log
+
+.PHONY: eco-operands-bad
+eco-operands-bad: $(CHECKER_SIM)/pbr_checker_reference.sv
+	$(MAKE) --no-print-directory eco-source
+	$(call SIMULATE,checker_compare_tb,-DCHECKER_COMPARE_CLOSE $(ECO_SOURCE)/rtl/pbr_pkg.sv \
+		$(ECO_SOURCE)/rtl/pbr_phase_rom.sv $(ECO_SOURCE)/rtl/pbr_checker.sv $(ECO_SOURCE)/rtl/pbr_history_rule.sv $< \
+		$(CHECKER_COMPARE) +tones=2000) > $(ECO_OPERANDS_LOG) 2>&1; \
+	status=$$?; \
+	fired=$$(grep -c "history rule operands loaded in stage" $(ECO_OPERANDS_LOG)); \
+	if [ $$status -ne 0 ] && [ "$$fired" -gt 0 ]; then \
+		echo "eco-operands-bad: the history rule's operand assertion fired $$fired times on close tones, as it must"; \
+	else \
+		echo "eco-operands-bad: the operand assertion did not fire (exit $$status), see $(ECO_OPERANDS_LOG)"; exit 1; \
 	fi
 
 # Static drop of a layout before routing, to judge a power grid with the instance powers and feed points
