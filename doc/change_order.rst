@@ -243,7 +243,8 @@ cycles. Its operands hold for both cycles because tones are at least 11
 cycles apart: the magnitudes follow yi, yq and the history word, which load
 in stages 4 and 5, and the code loads in stage 1. The checker asserts in
 every simulation that no tone is in stage 1 while another is in stage 8, or
-in stage 4 or 5 while another is in stage 6. The code is held because the
+in stage 4 or 5 while another is in stage 6, and ``make eco-operands-bad``
+shows it firing on tones closer than 11 cycles. The code is held because the
 host can write it at any time, and half of the compare must not see the old
 code and half the new.
 

@@ -273,9 +273,11 @@ Not checked or still open
 - The ECO adds 211 cells against 150, so the change order's revision is
   not signed off (``SIGNOFF OPEN``, the goal ``cells_added`` in
   ``signoff/pending``).
-- The operand assertion of the history rule was seen to fail once by hand,
-  on the checker comparison's bench with close tones; no make target repeats
-  that run.
+- The operand assertion of the history rule backs the two-cycle path by
+  simulation only. ``make eco-operands-bad`` (in CI from the commit after
+  the release run) runs the checker comparison's bench with close tones on
+  the patched checker and passes only when the assertion fires; with the
+  assertion taken out, that run fires nothing.
 - The noise study is the model's, not the RTL's; the bench checks the RTL
   against the model on the cases only.
 - The bench's latency monitor counts two ``rej_valid`` pulses without a
