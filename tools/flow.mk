@@ -11,6 +11,9 @@ SYNTHESIZE = $(PINNED) gatesyn
 # place and route: laypnr runs a Tcl script of OpenROAD commands and exits
 PLACE_AND_ROUTE = $(PINNED) laypnr -exit
 
+# settings of laypnr's own that the change order's repair takes, sourced by flow/eco_change.tcl
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
+
 # clock reports of a finished layout: laypnr's timer reads the DEF, one corner's Liberty and its SPEF
 TIMING_REPORT = $(PINNED) laypnr -exit
 
