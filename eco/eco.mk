@@ -138,12 +138,9 @@ ifndef ECO_INNER
 $(ECO_NETLIST): $(ECO_SOURCE_FILES) $(FUNC_SDC) tools/synth.tcl | $(ECO_SOURCE_JSON)
 	$(ECO_MAKE) synthesis SOURCES="$(ECO_SOURCES)"
 
-# each new unit of the change order on its own, for area
-$(ECO_UNITS)/%.v: $(ECO_SOURCE)/rtl/%.sv constraints/eco_units.sdc tools/synth_unit.tcl | $(ECO_SOURCE_JSON)
-	@mkdir -p $(@D)
-	env UNIT_TOP=$* UNIT_SOURCES=$(ECO_SOURCE)/rtl/$*.sv UNIT_SDC=constraints/eco_units.sdc UNIT_OUT=$@ \
-		THREADS=$(THREADS) $(SYNTHESIZE) tools/synth_unit.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
-	head -5 $(basename $@).cells.txt | tail -1
+# the change order's two units, mapped to cells by hand
+$(ECO_UNIT_NETLISTS) &: eco/units.py
+	python3 eco/units.py --out $(ECO_UNITS)
 
 # clock slew at each leaf of the base at tt, so that new registers go onto leaves with room
 ECO_LEAVES = $(ECO_BUILD)/patch/leaves.tsv
@@ -165,10 +162,11 @@ $(ECO_EDITS): $(ECO_NETLIST) $(ECO_UNIT_NETLISTS) eco/joins.py $(ECO_BASE_NETLIS
 	cat $(@D)/patch.log
 
 # the edits on the base database, placed beside their connections and routed incrementally
-$(ECO_LAYOUT)/11_eco_change.odb: $(ECO_EDITS) $(ECO_BASE_DB) flow/eco_change.tcl $(ECO_COMMON)
+$(ECO_LAYOUT)/11_eco_change.odb: $(ECO_EDITS) $(ECO_BASE_DB) flow/eco_change.tcl $(ECO_REPAIR_HOOK) $(ECO_COMMON)
 	@mkdir -p $(ECO_LAYOUT) $(ECO_REPORTS)
 	env MACRO_VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) STAGE_REPORTS=$(ECO_REPORTS) FLOW_SDC="$(ECO_FUNC_SDC)" \
-		CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_SDC=constraints/$(TOP)_eco.sdc STAGE_IN=$(ECO_BASE_DB) STAGE_OUT=$@ \
+		CLOCK_TREE_BUILT=1 ECO_EDITS=$(ECO_EDITS) ECO_SDC=constraints/$(TOP)_eco.sdc ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+		STAGE_IN=$(ECO_BASE_DB) STAGE_OUT=$@ \
 		$(PLACE_AND_ROUTE) flow/eco_change.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 	$(ROUTE_SUMMARY) $(basename $@).log
 	grep -h "^eco change" $(basename $@).log
