@@ -29,9 +29,18 @@ def join(eco):
         & (mask ^ value(q("u_reg_bridge.answered")))
     hold_addr = [q(f"u_reg_bridge.hold_addr[{bit}]") for bit in range(12)]
     amp_low_signature = register_space & (mask ^ address[5]) & (mask ^ address[4])
-    amp_low = found_or_built(eco, amp_low_signature, "the AMP and STATUS rows", lambda: eco.gate(
-        "amp_low", "sky130_fd_sc_hd__nor4_1", A=hold_addr[11], B=hold_addr[10], C=hold_addr[5], D=hold_addr[4]))
-    amp_select = eco.gate("amp_select", "sky130_fd_sc_hd__and3_1", A=amp_low, B=hold_addr[3], C=hold_addr[2])
+    rows = {}
+
+    def amp_low():
+        if "low" not in rows:
+            rows["low"] = found_or_built(eco, amp_low_signature, "the AMP and STATUS rows", lambda: eco.gate(
+                "amp_low", "sky130_fd_sc_hd__nor4_1", A=hold_addr[11], B=hold_addr[10], C=hold_addr[5],
+                D=hold_addr[4]))
+        return rows["low"]
+
+    amp_select = found_or_built(eco, amp_low_signature & address[3] & address[2], "the AMP read select",
+                                lambda: eco.gate("amp_select", "sky130_fd_sc_hd__and3_1", A=amp_low(),
+                                                 B=hold_addr[3], C=hold_addr[2]))
     amp_write = found_or_built(
         eco, request & value(q("u_reg_bridge.hold_write")) & amp_low_signature & address[3] & address[2],
         "the AMP write", lambda: eco.gate(
@@ -58,6 +67,8 @@ def join(eco):
         history_ratio=fields["history_ratio"],
     )
     eco.beside(f"{CHECKER}.u_history_rule.history_ratio_fail", f"{CHECKER}.history_amplitude_fail")
+    for bit in range(3):
+        eco.near(f"{CHECKER}.u_history_rule.ratio[{bit}]", f"{CHECKER}.y_magnitude[10]")
 
     # history reason, low when the rule rejects the tone
     channel_ok = q(f"{CHECKER}.channel_ok")
@@ -66,7 +77,7 @@ def join(eco):
     takes_part = found_or_built(eco, value(history_present) & value(received_history), "history_takes_part",
                                 lambda: eco.gate("history_takes_part", "sky130_fd_sc_hd__and2_1", A=history_present,
                                                  B=received_history))
-    history_low = eco.gate("history_low", "sky130_fd_sc_hd__nand4_1", A=channel_ok, B=q("u_regs.ctrl[3]"),
+    history_low = eco.gate("history_low", "sky130_fd_sc_hd__nand4_4", A=channel_ok, B=q("u_regs.ctrl[3]"),
                            C=takes_part, D=rule["history_ratio_fail"][0])
 
     # The reason joins the OR of the other reasons where the accept, the reject and the reject event all
@@ -78,7 +89,7 @@ def join(eco):
     any_reason = eco.gate("any_reason", "sky130_fd_sc_hd__or2b_1", A=reasons[0], B_N=history_low)
     eco.move_loads(reasons[0], any_reason)
     eco.drive("u_intake.reject_reasons[0]", "D",
-              eco.gate("channel_reason", "sky130_fd_sc_hd__nand2_1", A=channel_ok, B=history_low))
+              eco.gate("channel_reason", "sky130_fd_sc_hd__nand2_2", A=channel_ok, B=history_low))
 
     # REJECT word bits 29 and 30 in the reject queue
     word_bit_30 = {eco.pin(f"u_result.queue_words[{entry * QUEUE_ENTRY + 1}]", "D") for entry in range(QUEUE_DEPTH)}
@@ -98,10 +109,10 @@ def join(eco):
     # read data of STATUS and AMP
     status_select = found_or_built(
         eco, amp_low_signature & (mask ^ address[3]) & address[2], "the STATUS read select", lambda: eco.gate(
-            "status_select", "sky130_fd_sc_hd__and3b_1", A_N=hold_addr[3], B=amp_low, C=hold_addr[2]))
+            "status_select", "sky130_fd_sc_hd__and3b_1", A_N=hold_addr[3], B=amp_low(), C=hold_addr[2]))
     for bit in range(8):
         register = f"u_reg_bridge.hold_rdata[{16 + bit}]"
-        eco.drive(register, "D", eco.gate(f"status_{16 + bit}", "sky130_fd_sc_hd__a21o_1", A1=status_select,
+        eco.drive(register, "D", eco.gate(f"status_{16 + bit}", "sky130_fd_sc_hd__a21o_2", A1=status_select,
                                           A2=fields["history_rejects"][7 - bit], B1=eco.pin(register, "D")))
     for bit in range(3):
         register = f"u_reg_bridge.hold_rdata[{4 + bit}]"

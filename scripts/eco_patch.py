@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Works out a functional ECO as an edit list: the change order's units, synthesized on their own, and the
+"""Works out a functional ECO as an edit list: the change order's units as gate netlists of their own, and the
 gates that join them to the routed netlist, checked against a synthesis of the whole changed RTL."""
 
 import argparse
@@ -13,6 +13,8 @@ from check_floorplan import read_settings
 
 # new registers that one clock leaf may take
 LEAF_SHARE = 1
+# new reset loads that one net of the reset tree may take
+RESET_SHARE = 2
 # Worst slew at a leaf's sinks, in ns at tt on the flow's nominal extraction, up to which the leaf takes a
 # new register. The sign-off reads about 1.35 times these figures. Leaf 429 of the base, at 0.077 here and
 # 0.104 at sign-off, reached 0.156 at sign-off with a new register 60 um from its flops, over the limit
@@ -552,6 +554,7 @@ class Patch:
         self.ties = {}
         self.new_registers = []
         self.beside = {}
+        self.near = {}
         self.stitches = []
         clock_nets = self.clock_nets(base)
         self.by_signature = defaultdict(list)
@@ -600,19 +603,21 @@ class Patch:
 
     def nearest(self, candidates, point):
         """The candidate net that passes nearest a point, scan-only nets last."""
+        ranked = self.ranked(candidates, point)
+        return ranked[0] if ranked else None
+
+    def ranked(self, candidates, point):
+        """The candidate nets from the one that passes nearest a point, scan-only nets last."""
         # A gate whose input is rewired computes something else; a register's output keeps its meaning.
         rewired = {name for name, _ in self.connections if self.models[self.base.cells[name][0]].kind == "logic"}
         kept = [net for net in candidates if self.base.driver[net][0] not in rewired]
-        if not kept:
-            return None
-        candidates = kept
         def cost(net):
             loads = self.base.loads.get(net, [])
             scan_only = loads and all(pin in ("SCD",) for _, pin in loads)
             points = self.net_points(net)
             reach = min((distance(point, other) for other in points), default=1e9) if point else 0.0
             return (scan_only, reach, net)
-        return min(candidates, key=cost)
+        return sorted(kept, key=cost)
 
     def equal_base(self, signature, point):
         if signature in (0, MASK) or rare(signature):
@@ -835,6 +840,8 @@ class Patch:
             pending = [name for name in pending if name not in wave]
         for name, peer in self.beside.items():
             self.place[name] = self.positions[peer]
+        for name, register in self.near.items():
+            self.place[name] = self.positions[register]
 
         # Gates that read new registers alone then move to the cells that they feed, so that a field read
         # far away crosses the die once, on its register's own output.
@@ -861,14 +868,22 @@ class Patch:
     def refine_choices(self):
         """Takes, for each reused net, the equal base net that passes nearest the cell that reads it."""
         changed = 0
-        for name, (master, pins) in self.cells.items():
-            for pin in self.models[master].inputs:
+        resets = defaultdict(int)
+        for name, (master, pins) in sorted(self.cells.items()):
+            model = self.models[master]
+            for pin in model.inputs:
                 net = pins.get(pin)
                 if net is None or not (net in self.base.driver or net in self.base.loads):
                     continue
-                best = self.nearest(self.by_signature.get(self.base_values.get(net), []), self.place[name])
-                if best is None:
+                ranked = self.ranked(self.by_signature.get(self.base_values.get(net), []), self.place[name])
+                if not ranked:
                     raise ValueError(f"{name} pin {pin}: every base net equal to {net} is rewired")
+                best = ranked[0]
+                # A branch of the reset tree takes few new loads, since the repair would rebuild the
+                # tree above a branch that it finds overloaded.
+                if self.is_reset(model, pin):
+                    best = next((other for other in ranked if resets[other] < RESET_SHARE), best)
+                    resets[best] += 1
                 if best != net:
                     pins[pin] = best
                     changed += 1
@@ -947,8 +962,10 @@ class Patch:
             taken[peer_pins[base_clock_pin]] += 1
             if "SCE" in self.models[self.cells[name][0]].inputs:
                 self.cells[name][1]["SCE"] = peer_pins["SCE"]
-                groups[self.clock_root(self.base, peer_pins[base_clock_pin])].append(name)
-        for root, names in groups.items():
+                # Each unit's registers go into the chain near them, so that no scan wire crosses the die.
+                unit = name.rsplit(".", 1)[0]
+                groups[(self.clock_root(self.base, peer_pins[base_clock_pin]), unit)].append(name)
+        for (root, _), names in sorted(groups.items()):
             self.stitch(root, names)
 
     def stitch(self, root, names):
@@ -1092,6 +1109,7 @@ class Joins:
         self.cells = {}
         self.rewires = {}
         self.besides = {}
+        self.nears = {}
         self.by_signature = defaultdict(list)
         for net in base.driver:
             if net in values:
@@ -1211,6 +1229,10 @@ class Joins:
         """A new register takes the clock leaf of a base register and its place."""
         self.besides[self.target_register(odb_name(unit_register))] = self.register(register)
 
+    def near(self, unit_register, register):
+        """A new register takes the nearest clock leaf with room to a base register."""
+        self.nears[self.target_register(odb_name(unit_register))] = self.register(register)
+
     def target_register(self, name):
         found = [cell for cell in self.target.cells if cell.split("$")[0] == name]
         if len(found) != 1:
@@ -1291,6 +1313,7 @@ def main():
         positions, ports = read_positions(args.base_def)
         patch = Patch(base, joined, models, base_values, joined_values, positions, ports, settings)
         patch.beside = joins.besides
+        patch.near = joins.nears
         if args.leaves:
             with open(args.leaves) as table:
                 rows = [line.rstrip("\n").split("\t") for line in table][1:]
