@@ -28,14 +28,15 @@ foreach inst [$block getInsts] {
 set locked {}
 
 set sizable {}
+set neighbours {}
 proc place_changed {} {
-    global base_masters locked sizable
+    global base_masters locked sizable neighbours
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         set status [$inst getPlacementStatus]
         if {$status ne "PLACED" && ![dict exists $locked $name]} continue
         if {[dict exists $base_masters $name] && [dict get $base_masters $name] eq [[$inst getMaster] getName]
-            && ![dict exists $sizable $name]} {
+            && ![dict exists $sizable $name] && ![dict exists $neighbours $name]} {
             $inst setPlacementStatus LOCKED
             dict set locked $name 1
         } else {
@@ -59,12 +60,68 @@ proc unlock {} {
     set locked {}
 }
 
-# remove_fillers leaves the decap cells, which hold most of the free sites. Those within 20 um of a
+# Base gates near the new cells may shift along their rows, so that the legalizer makes room for the
+# new cells beside their connections instead of taking the nearest gap wide enough. Registers, clock
+# cells, taps and gates on paths with less than the given slack stay, since a shift lengthens wires.
+proc free_neighbours {radius least_slack} {
+    global base_masters neighbours
+    estimate_parasitics -global_routing
+    set block [ord::get_db_block]
+    set reach [expr {round($radius * [$block getDbUnitsPerMicron])}]
+    set bin [expr {2 * $reach}]
+    set new {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        if {![dict exists $base_masters $name]} {
+            lappend new [list $x $y]
+            continue
+        }
+        set master [$inst getMaster]
+        if {[string match FILLER_* $name] || [$master isSequential] || [$master getType] ne "CORE"} continue
+        set clocked 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        if {$clocked || [string match *tap* [$master getName]] || [string match *clk* [$master getName]]} continue
+        set tight 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            set slack [get_property [get_pins "$name/[[$term getMTerm] getName]"] slack_max]
+            if {$slack ne "INF" && $slack < $least_slack} {
+                set tight 1
+            }
+        }
+        if {$tight} continue
+        dict lappend cells "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+    }
+    foreach place $new {
+        lassign $place x y
+        for {set column [expr {($x - $reach) / $bin}]} {$column <= ($x + $reach) / $bin} {incr column} {
+            for {set row [expr {($y - $reach) / $bin}]} {$row <= ($y + $reach) / $bin} {incr row} {
+                if {![dict exists $cells "$column,$row"]} continue
+                foreach inst [dict get $cells "$column,$row"] {
+                    lassign [$inst getLocation] cell_x cell_y
+                    if {abs($cell_x - $x) <= $reach && abs($cell_y - $y) <= $reach} {
+                        dict set neighbours [$inst getName] 1
+                    }
+                }
+            }
+        }
+    }
+    puts "eco change: [dict size $neighbours] base gates near the new cells may move"
+}
+
+# remove_fillers leaves the decap cells, which hold most of the free sites. Those within eco_room of a
 # new or resized cell make way for it, and fill comes back once the cells are placed.
 proc clear_room {} {
-    global base_masters
+    global base_masters eco_room
     set block [ord::get_db_block]
-    set room [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+    set room [expr {round($eco_room * [$block getDbUnitsPerMicron])}]
     set bin [expr {2 * $room}]
     set decaps {}
     set changed {}
@@ -230,7 +287,9 @@ foreach sdc $::env(ECO_SDC) {
 
 # placement of the new cells, from the places that the edit list gives them
 clear_room
+free_neighbours $eco_neighbour_reach $eco_neighbour_slack
 place_changed
+set neighbours {}
 check_placement -verbose
 
 # incremental route of the touched nets
@@ -246,7 +305,9 @@ global_route -end_incremental
 # The units come with the sizes that synthesis gave them for ideal wires, and the history reason
 # crosses from the checker to the intake's registers, so the new logic is repaired on the global
 # routes before any of it is routed in detail. The repair only sizes and buffers: it rebuilds no
-# cone of base logic and leaves the clock tree as it is.
+# cone of base logic and leaves the clock tree as it is. Its settings of the tool's own come from
+# the tool folder.
+source $::env(ECO_REPAIR_HOOK)
 set eco_moves {size buffer}
 estimate_parasitics -global_routing
 report_slack_line placed

@@ -85,4 +85,11 @@ set filler_cells {
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
+# Decap within eco_room um of a new cell makes way for it, and base gates within eco_neighbour_reach um
+# may shift unless a path through them has under eco_neighbour_slack ns on the global routes. The
+# adder cells of the history rule are 27 sites wide, and with the base cells locked the legalizer took
+# them up to 700 um from their inputs.
+set eco_room 60
+set eco_neighbour_reach 12
+set eco_neighbour_slack 0.3
 set eco_rounds 2
