@@ -66,7 +66,7 @@ def history_rule():
     y = [f"y_magnitude[{bit}]" for bit in range(16)]
     h = [f"history_magnitude[{bit}]" for bit in range(16)]
 
-    # code held for each tone, for the shift's sixteen multiplexers
+    # code held for each tone, which selects in the shift
     k = [unit.wire(f"ratio[{bit}]") for bit in range(3)]
     for bit in range(3):
         unit.cell("sedfxtp_2", f"ratio[{bit}]$_DFFE_PP_", CLK="clk", D=f"history_ratio[{bit}]", DE="tone_loaded",
@@ -83,7 +83,7 @@ def history_rule():
         inverse = unit.wire(f"history_inverse[{bit}]")
         unit.cell("inv_1", f"history_inverse_{bit}", A=h[bit], Y=inverse)
         if bit == 15:
-            # The last carry drives the fold and the compare, seventeen loads.
+            # The last carry drives the fold and the compare, sixteen loads.
             unit.cell("fa_4", "departure_15", A=y[bit], B=inverse, CIN=carry[bit], COUT=carry[16],
                       SUM=departure[bit])
         elif bit % 2:
@@ -120,8 +120,8 @@ def history_rule():
 
     # compare: within[n] is the complemented carry of |d| - L - 1 into bit n, itself complemented for odd n
     within = {}
-    # Into bit 1 it is d[0] and L[0] when m(y) < m(h), else L[0] or not d[0], so the fold of bit 0 and
-    # the first carry come down to one multiplexer on the sign.
+    # The complemented carry into bit 1 is d[0] and L[0] when m(y) < m(h), else L[0] or not d[0], so the
+    # fold of bit 0 and the first carry come down to one inverting multiplexer on the sign.
     below = unit.wire("below")
     above = unit.wire("above")
     within[1] = unit.wire("within[1]")
