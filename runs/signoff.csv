@@ -21,12 +21,12 @@ foreshore_pbr_eco,bench_lanes,2
 foreshore_pbr_eco,bench_procedure_cycles,32000
 foreshore_pbr_eco,bench_traffic_end_ns,1.38118e+06
 foreshore_pbr_eco,bench_traffic_start_ns,64788
-foreshore_pbr_eco,cell_area_um2,1.25314e+06
+foreshore_pbr_eco,cell_area_um2,1.25399e+06
 foreshore_pbr_eco,core_area_um2,8.44194e+06
 foreshore_pbr_eco,die_area_um2,8.5086e+06
 foreshore_pbr_eco,excepted_endpoints,17153
 foreshore_pbr_eco,exceptions,21
-foreshore_pbr_eco,hold_slack_ns,0.099994
+foreshore_pbr_eco,hold_slack_ns,0.099923
 foreshore_pbr_eco,max_delays_ns,10
 foreshore_pbr_eco,multicycles,3
 foreshore_pbr_eco,period_ns,10
@@ -35,4 +35,4 @@ foreshore_pbr_eco,procedure_cycles_to_budget,0.883978
 foreshore_pbr_eco,setup_slack_ns,0.006585
 foreshore_pbr_eco,synth_cells,89218
 foreshore_pbr_eco,timed_endpoints,105658
-foreshore_pbr_eco,wire_length_um,8.03275e+06
+foreshore_pbr_eco,wire_length_um,8.03516e+06
