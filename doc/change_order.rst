@@ -248,10 +248,9 @@ shows it firing on tones closer than 11 cycles. The code is held because the
 host can write it at any time, and half of the compare must not see the old
 code and half the new.
 
-The exact rule is larger than the change order allows. Synthesized on its
-own for area (``make eco-source``, then ``make
-build/eco/units/pbr_history_rule.v``), the unit has 128 gates and 4 flops,
-against 71 cells for a rule on bits 15:8 with one step of slack. The forms
+Synthesized on its own for area, the exact rule had 128 gates and 4 flops
+on the routed base, against 71 cells for a rule on bits 15:8 with one step
+of slack, and that took the change order to 211 cells (run 025). The forms
 below were each synthesized the same way, and each was checked against
 ``|m(y) - m(h)| * 2^(8-k) > m(h)`` on random and boundary operands:
 
@@ -279,14 +278,50 @@ below were each synthesized the same way, and each was checked against
    * - ``d`` folded to its ones' complement against ``L``, two compares
      - 157, -0.24 ns
      - 136
-   * - ``d`` folded, one carry of ``folded + ~L + sign`` (taken)
+   * - ``d`` folded, one carry of ``folded + ~L + sign``
      -
      - 124 (128 gates and 4 flops with 15 ns of the two cycles)
+   * - the same, mapped to cells by hand (taken)
+     -
+     - 80 gates and 4 flops
 
 In one cycle the rule missed setup by 4.4 ns once it was placed on the
 routed base, because its cells stand among the checker's, so the compare
-was given the second cycle, which the magnitudes already allowed. The
-change order's cell count on the routed base is in the run record.
+was given the second cycle, which the magnitudes already allowed.
+
+Synthesis builds for area, while the change order counts cells, so
+``eco/units.py`` maps both units to cells by hand, and the patch reads its
+netlists as it read the synthesized ones. In the rule the departure is a
+ripple of 15 adder cells. They alternate a complemented carry out
+(``fahcon``) and a complemented carry in (``fahcin``), so that each bit
+costs one inverting stage, 0.28 ns at the slow corner without wires against
+0.88 ns for ``fa_1``. The last one is an ``fa_4``, since the carry out, high
+when ``m(y) >= m(h)``, drives the fold and the compare. The complements of
+the history magnitude come from inverters that the base already has. Then 15
+XOR gates fold ``d``, and the compare is a second ripple of 14 such adder
+cells, of which only the carries are used. At bit 0 the fold and the first
+carry come down to one multiplexer on the sign, and at bit 15, where ``L``
+is 0, the last carry and the test of the code are one ``o32a`` gate. The
+limit ``L`` is a shift of ``m(h)`` by the low two bits of ``k`` (14 four-way
+multiplexers, an AND gate for the top bit) and then by four (11 two-way
+multiplexers and 4 AND gates). That is 80 gates beside the 4 flops. In the
+fields, the count is a ripple of 8 half adders whose carry out is high only
+when a reject meets a full count, and one gate for each bit clears the
+count or holds it at 255 (21 gates and 11 flops with the code's field).
+
+The cells of the ripples are 27 sites wide. With every base cell locked,
+the legalizer found gaps that wide only far from the checker and took some of
+them 700 um away, and the compare missed setup by 6.8 ns. The ECO stage
+therefore clears the decap within 60 um of each new cell, and lets base
+gates within 12 um of one shift along their rows unless a path through them
+has less than 0.3 ns of slack on the global routes. Registers, clock cells
+and taps stay. Bit 0 of ``m(y)`` starts a path of the base with almost no
+slack, so the rule's carry out of bit 0 is taken as not
+``(m(h)[0] and d[0])``, and that bit gains one load alone. The held code
+takes a clock leaf near the magnitudes, the new registers of each unit join
+the scan chain nearest them, and no branch of the reset tree takes more than
+two of the new reset loads, so that the repair has no cause to rebuild one.
+The change order's cell counts on the routed base are in the run record.
 
 The other changes join the units to logic that the base revision already
 has:
@@ -314,8 +349,8 @@ needs no new flop. The counter takes its increment from the intake's
 registers in the write cycle (cycle 11), so the long wire from the intake to
 the register file starts at flops.
 
-On the routed base the ECO adds the units as synthesis builds them on their
-own, for area, and the join gates, and nothing else. ``eco/joins.py`` lists
+On the routed base the ECO adds the units as ``eco/units.py`` maps them, and
+the join gates, and nothing else. ``eco/joins.py`` lists
 the joins, finds the base nets that they read by register name or by
 function, and places the rule's register on the clock leaf of
 ``history_amplitude_fail``. Where the base's synthesis keeps no net with a
@@ -326,9 +361,11 @@ registers means none. A base cell whose function does not change stays as
 it is, except repair buffers whose every load the patch rewires (six in run
 025), and the repair on the new nets only sizes and buffers. The change
 order's constraints name the rule's new registers, so the ECO's layout
-stage reads them again once the cells exist. In run 025 the patch added the
-rule's 128 gates and 4 flops, the fields' 31 gates and 11 flops and 19 join
-gates, 193 cells, and the repair 18 more.
+stage reads them again once the cells exist. In run 026 the patch adds the
+rule's 80 gates and 4 flops, the fields' 21 gates and 11 flops and 19 join
+gates, 135 cells, and the repair 9 buffers: two on each bit of the code on
+its way from the register file to the rule, one on the result's way to the
+verdict, one on the load of the code and one on the history reason.
 
 Verification
 ------------
