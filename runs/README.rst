@@ -292,6 +292,31 @@ deck's.
      - 107,714; ECO 107,919
      - 1.25
      - 59.0%; ECO 59.0%
+   * - 026 (change order's cell budget)
+     - 2348430
+     - the change order on run 025's base to GDS and its whole sign-off; all
+       passed but the goals, on the stale pending row only (144 cells added,
+       226 moved)
+     - +0.007 (ECO)
+     - 0.000
+     - +0.100 (ECO)
+     - 0
+     - deck 0
+     - ECO 107,852
+     - 1.25
+     - ECO 59.1%
+   * - 027 (release 1.5)
+     - aba7095
+     - both revisions to GDS and whole sign-off; both PASS, both records
+       compared (144 cells added, 226 moved)
+     - +0.007 (base), +0.007 (ECO)
+     - 0.000
+     - +0.100 (base), +0.100 (ECO)
+     - 0
+     - deck 0 (both)
+     - 107,714; ECO 107,852
+     - 1.25
+     - 59.0%; ECO 59.1%
 
 Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``003_outline.rst``, ``004_bench_mutants.rst``,
@@ -300,5 +325,6 @@ Records: ``001_first_synthesis.rst``, ``002_placement.rst``,
 ``009_reset_port_buffers.rst``, ``010_clock_slew.rst``, ``011_grid_and_clock_gates.rst``, ``012_refrozen_rtl.rst``, ``013_clean_signoff.rst``,
 ``014_change_order_trials.rst``, ``015_release.rst``, ``016_eco_clock_leaves.rst``,
 ``017_eco_slew_margin.rst``, ``018_release.rst``, ``019_eco_registered_rule.rst``, ``020_release.rst``, ``021_area_trials.rst``, ``022_release.rst``, ``023_rtl_area.rst``,
-``024_release.rst``, ``025_release.rst``. ``signoff.csv`` is written by ``signoff run --record`` (both revisions: run 025) and
-holds the figures that later sign-off runs are compared with.
+``024_release.rst``, ``025_release.rst``, ``026_eco_cell_budget.rst``, ``027_release.rst``. ``signoff.csv`` is written by
+``signoff run --record`` (the base revision: run 025; the change order: run 026) and holds the figures that later sign-off
+runs are compared with.
