@@ -312,10 +312,11 @@ lockup latch. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it.
 
    * - chains
      - clock
-     - flops per chain (run 025)
+     - flops per chain (run 027)
    * - 0 to 5
      - ``eng_clk``
-     - 3,054 each (chain 1 holds 3,069 in the change-order revision)
+     - 3,054 each (in the change-order revision chain 0 holds 3,065 and
+       chain 4 3,058)
    * - 6
      - ``hclk``
      - 103
@@ -404,8 +405,9 @@ the change order differs only in which tones are rejected and in the reason
 bits of the REJECT words. In the base revision the new fields read 0 and
 ignore writes, so software tells the revisions apart by writing a code to
 ``AMP`` bits 6:4 and reading it back. The ECO revision has 15 more flops, all
-on existing ``eng_clk`` leaves, one to a leaf, and they lengthen one engine
-scan chain by 15 (chain 1, 3,069 flops, run 025). Eleven are the two fields
+on existing ``eng_clk`` leaves, one to a leaf, and they lengthen two engine
+scan chains, each by the registers of the unit near it (chain 0 by 11 to
+3,065 flops and chain 4 by 4 to 3,058, run 027). Eleven are the two fields
 in the register file (``u_regs.u_history_fields``). Four are in the rule at
 the checker (``u_intake.u_checker.u_history_rule``): the code that it holds
 for each tone and its result ``history_ratio_fail`` beside
@@ -414,9 +416,9 @@ rule's compare is a two-cycle path, which the change order's own
 constraints (``constraints/foreshore_pbr_eco.sdc``) add to the SDC of that
 revision; the chip should time it the same way. The ECO's timing, power
 and clock figures are within a few picoseconds and milliwatts of the base's
-(run 025), so the port budgets and insertion delays above hold for both.
+(run 027), so the port budgets and insertion delays above hold for both.
 Its worst clock slew is the base's, 138.44 ps at tt at the same flop (run
-025).
+027).
 
 The chip selects a revision by the views that it reads, with no change to
 its own netlist or floorplan. ``make signoff`` builds both, and the views of
