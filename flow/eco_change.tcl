@@ -60,6 +60,27 @@ proc unlock {} {
     set locked {}
 }
 
+# The cells of a table of bins (bin side in database units, from x / bin and y / bin) that lie within
+# reach of any of the places, by name, in the order they are met.
+proc cells_within {table bin reach places} {
+    set found {}
+    foreach place $places {
+        lassign $place x y
+        for {set column [expr {($x - $reach) / $bin}]} {$column <= ($x + $reach) / $bin} {incr column} {
+            for {set row [expr {($y - $reach) / $bin}]} {$row <= ($y + $reach) / $bin} {incr row} {
+                if {![dict exists $table "$column,$row"]} continue
+                foreach inst [dict get $table "$column,$row"] {
+                    lassign [$inst getLocation] cell_x cell_y
+                    if {abs($cell_x - $x) <= $reach && abs($cell_y - $y) <= $reach} {
+                        dict set found [$inst getName] $inst
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Base gates near the new cells may shift along their rows, so that the legalizer makes room for the
 # new cells beside their connections instead of taking the nearest gap wide enough. Registers, clock
 # cells, taps and gates on paths with less than the given slack stay, since a shift lengthens wires.
@@ -99,19 +120,8 @@ proc free_neighbours {radius least_slack} {
         if {$tight} continue
         dict lappend cells "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
     }
-    foreach place $new {
-        lassign $place x y
-        for {set column [expr {($x - $reach) / $bin}]} {$column <= ($x + $reach) / $bin} {incr column} {
-            for {set row [expr {($y - $reach) / $bin}]} {$row <= ($y + $reach) / $bin} {incr row} {
-                if {![dict exists $cells "$column,$row"]} continue
-                foreach inst [dict get $cells "$column,$row"] {
-                    lassign [$inst getLocation] cell_x cell_y
-                    if {abs($cell_x - $x) <= $reach && abs($cell_y - $y) <= $reach} {
-                        dict set neighbours [$inst getName] 1
-                    }
-                }
-            }
-        }
+    foreach name [dict keys [cells_within $cells $bin $reach $new]] {
+        dict set neighbours $name 1
     }
     puts "eco change: [dict size $neighbours] base gates near the new cells may move"
 }
@@ -134,21 +144,7 @@ proc clear_room {} {
             lappend changed [list $x $y]
         }
     }
-    set cleared {}
-    foreach place $changed {
-        lassign $place x y
-        for {set column [expr {($x - $room) / $bin}]} {$column <= ($x + $room) / $bin} {incr column} {
-            for {set row [expr {($y - $room) / $bin}]} {$row <= ($y + $room) / $bin} {incr row} {
-                if {![dict exists $decaps "$column,$row"]} continue
-                foreach decap [dict get $decaps "$column,$row"] {
-                    lassign [$decap getLocation] decap_x decap_y
-                    if {abs($decap_x - $x) <= $room && abs($decap_y - $y) <= $room} {
-                        dict set cleared [$decap getName] $decap
-                    }
-                }
-            }
-        }
-    }
+    set cleared [cells_within $decaps $bin $room $changed]
     foreach decap [dict values $cleared] {
         odb::dbInst_destroy $decap
     }
@@ -302,7 +298,7 @@ foreach name [dict keys $touched] {
 puts "eco change: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# The units come with the sizes that synthesis gave them for ideal wires, and the history reason
+# The units come with the sizes that they were mapped with, and the history reason
 # crosses from the checker to the intake's registers, so the new logic is repaired on the global
 # routes before any of it is routed in detail. The repair only sizes and buffers: it rebuilds no
 # cone of base logic and leaves the clock tree as it is. Its settings of the tool's own come from
